@@ -1,0 +1,39 @@
+{
+ "top": "riesa_top",
+ "files": [
+  "rtl/riesa_code_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/tile_input_register.sv",
+  "rtl/input_assembly.sv",
+  "rtl/iteration_engine.sv",
+  "rtl/syndrome_unit.sv",
+  "rtl/correction_counter.sv",
+  "rtl/output_buffer.sv",
+  "rtl/tile_control.sv",
+  "rtl/riesa_tile.sv",
+  "rtl/reset_control.sv",
+  "rtl/lane_input_register.sv",
+  "rtl/lane_output_register.sv",
+  "rtl/stat_relay.sv",
+  "rtl/lane_counters.sv",
+  "rtl/register_bridge.sv",
+  "rtl/register_file.sv",
+  "rtl/riesa_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
+  {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+ ],
+ "reset": {"port": "rst_n", "active": "low", "sync": false},
+ "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+ "bench": null,
+ "spec": "doc/plan.rst",
+ "model": "model/riesa_model.py",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {"config": "flow/config.mk", "sdc": ["constraints/riesa_top/func.sdc"]},
+ "goal": {"figure": "bench_lane_coded_bits_per_cycle", "claimed": null},
+ "lineage": {"kind": "own", "documents": []}
+}
