@@ -269,7 +269,7 @@ Resets
      - Leaves
    * - `rst_n`
      - 8 `clk` cycles
-     - tile control and frames in flight, lane valid pipelines, counters, snapshots, the `clk` side of the register port; sets `RESET_SEEN` and `SNAP_RESET_SEEN`
+     - tile control and frames in flight, lane valid pipelines, counters, snapshots, the `clk` side of the register port except its acknowledge level; sets `RESET_SEEN` and `SNAP_RESET_SEEN`
      - the `reg_clk` side and `SCRATCH`
    * - `reg_rst_n`
      - 4 `reg_clk` cycles
@@ -291,14 +291,14 @@ Core reset alone (`rst_n`):
    * - the `clk` side has not performed the request
      - the access is performed once, after the core reset ends, and then acknowledged
    * - the `clk` side has performed it and `reg_ack` is not yet 1
-     - either `reg_ack` rises during the reset (the access was performed once), or the access is performed a second time after the reset ends and then acknowledged. A read then returns the later value, a second snapshot holds `SNAP_RESET_SEEN` at 1, and a second write of `SCRATCH` leaves the same value.
+     - the access stays performed once and is acknowledged. `reg_ack` may rise during the reset or after it ends, because the `clk` side's acknowledge level is cleared only by the request falling, never by the core reset.
    * - `reg_ack` is 1
      - none
 
 Register port reset alone (`reg_rst_n`):
 
 * Decoding and counting go on unchanged.
-* `reg_ack` and `reg_rdata` are 0 during the reset. `reg_req` is ignored until the fourth `reg_clk` edge after `reg_rst_n` rises, and a request raised in the first cycle after that is taken.
+* `reg_ack` and `reg_rdata` are 0 from the fourth `reg_clk` edge after `reg_rst_n` falls until the reset ends. `reg_req` is ignored until the fourth `reg_clk` edge after `reg_rst_n` rises, and a request raised in the first cycle after that is taken.
 * A request open when `reg_rst_n` falls loses its acknowledge. If the host still holds `reg_req` when the reset ends, the request is taken again as a new access, so the access is performed once or twice in total and acknowledged once. A host that drops `reg_req` during the reset leaves an access that was performed either once or not at all.
 
 Both resets together from any state give the reset state of both domains when both have ended.

@@ -1,0 +1,89 @@
+Riesa-LDPC design review
+========================
+
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A frame converges at iteration 2 and the X and S gates, enabled by the OR of S, close. The next frame loads the engine, but S stays frozen at zero behind its own closed gate, so every later frame on that engine leaves with the old decisions and no fail flag.
+     - serious
+     - A reset run flag and a syndrome-valid flag per engine. The load opens every gate and clears syndrome-valid, convergence needs syndrome-valid, and no gate enable depends on S alone.
+     - bench `test=converge` (frames converging at 0 to 6 iterations, back to back on one engine, and after failing frames), `test=core_reset` (reset of a stopped engine)
+   * - R2
+     - Engines side by side in west and east halves make every variable's load, decision and correction wires run about 45 um north-south, which with the check wiring takes about 65% of M3 and M5.
+     - serious
+     - Engines stacked as full-width bands south and north of a central spine with the buffers and control. Correction counting inside each engine, check wiring east-west.
+     - tile global route at placement with its congestion map in `runs/`, zero overflow before detailed routing
+   * - R3
+     - Scaling the kit's drop figures to a tile at about 17 mW and a checkerboard of bumps gives 1.8 to 2.1% at the top against its 1.6% share.
+     - serious
+     - Power estimate raised to 15 to 20 mW per tile. M8 and M9 form a wide power-only mesh fed over each whole pad. The split stays 0.8% and 1.6% until both levels are measured, with the sum held at 2.4%.
+     - power and IR run at both levels with the IR maps per rail (not yet run)
+   * - R4
+     - Frame A takes engine 0, a partial frame is aborted by an early start that begins frame B. If the rotation advanced at the start of a frame, B would load engine 0 over A before A leaves.
+     - moderate
+     - The engine is chosen, and the rotation advances, only when word 3 of a complete frame is accepted.
+     - bench `test=aborts` (early start, missing word and stray word between back-to-back good frames)
+   * - R5
+     - The statistics bundle had no fail bit and `out_fail` ends at the north output register, so the failed-frames counter had no input.
+     - moderate
+     - `stat_fail` added to the tile's north-edge pins.
+     - bench `test=counters` (failed-frames count of every lane against the frame records)
+   * - R6
+     - The parity part is a 3 x 3 array of circulants whose block rows sum to the all-ones vector, so its rank is at most 94 and bits 0 to 479 cannot be an information set.
+     - moderate
+     - The search requires rank 94 for H and its parity part and names the two parity positions (543 and 575) that the encoder sets to zero.
+     - `model/shift_search.py` asserts four-cycle freedom and both ranks, and rejects `tests/cases/shifts_four_cycle.json`
+   * - R7
+     - The `clk` side performs a write and raises its acknowledge, the core reset falls just after, and the synchronized acknowledge reaches `reg_ack` inside the core reset. If the reset clears the acknowledge first, the request is still open when the reset ends and a snapshot runs twice.
+     - moderate
+     - An access is accepted when the `clk` side performs it, never in reset. The interface note states each outcome, and the status bits report a core reset between snapshots.
+     - bench `test=core_reset` (reset asserted in each cycle of a write and of a snapshot, access in the first allowed cycle after the reset), `test=reg_reset`, `test=both_resets`
+   * - R8
+     - The `clk` side uses the held address two `clk` edges after the first synchronizer stage, so the address may trail the request by at most about 1.75 ns. A bound of one `reg_clk` period would pass timing and write to the previous address. The tile pins had no budget, driver or load.
+     - moderate
+     - Data that crosses with the handshake is bounded by one `clk` period. The tile's pin budgets are 40% inside and 60% outside in `func` and half the period in `shift`, with the top's driver and load, in the project's own sign-off configuration.
+     - sign-off `sdc` and `constrained` at both levels, bench `test=registers` (`reg_clk` phase swept against `clk`)
+   * - R9
+     - With the limit at 6 an engine is idle on one edge in eight, so its message registers switch on 7 of 8 edges, not every cycle.
+     - moderate
+     - None to the design. It is the highest activity the pipeline allows, stated in the plan, and power and IR are measured at it with the 1.25 factor on top.
+     - power run on the bench `test=workload` (not yet run)
+   * - R10
+     - With three engines the plan gives 22 cycles, within the specified 23, but the locked goal is 19.
+     - moderate
+     - ENGINES is 2 and the latency is 18 cycles, so the goal of 19 applies as locked.
+     - goal `bench_max_latency_cycles` from every bench run
+   * - R11
+     - The locked cell ceilings are twice the estimates, so the size check admits 81,000 and 36,000 cells.
+     - moderate
+     - None. The ceiling allows for synthesis settings. The planned size is held by the cell count at the first synthesis, recorded by unit in the run table.
+     - sign-off `size`, synthesis report by unit in `runs/`
+   * - R12
+     - Counted from the edge that drives word 0 to the edge that samples word 3, the same pipeline gives 19 cycles and no spare.
+     - moderate
+     - Latency is the index of the cycle with word 3 on `lane_out_data` minus that with word 0 on `lane_in_data`, stated once in the interface note.
+     - every bench run prints `FIGURE latency_cycles` and fails on any frame that is not exactly 18
+   * - S1
+     - A frame with one block column all ones toggles all 1,728 messages and 576 decisions every iteration, while random failing frames toggle about half of them, and both meet a virus defined by duty alone. IR could then sign off at half the real message activity.
+     - serious
+     - The virus is specified as data in the plan (block column n mod 18 all ones, alternating with its complement), and the bench's `test=workload` sends exactly these frames. The model's tests assert that every message toggles every iteration.
+     - `tests/test_model.py`, bench `test=workload`; the comparison with random words by instance power is not yet run
+   * - S2
+     - A lane output has 888 - 355 - 25 = 508 ps from the `clk` pin, which must carry the trunk to the east tiles, a tile-depth tree, clock-to-output and the output buffer. With the same latency, a 0 ns minimum input delay needs about 400 ps of hold padding on each of 1,168 inputs.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers (`at_mean_arrival`), so the insertion delay is outside the budgets and the lane registers are held within the skew window. The integration note states the chip's side.
+     - sign-off `sdc` and `clocks` (port registers within 5% or 30 ps of the mean arrival), top timing (not yet run)
+   * - S3
+     - A snapshot is performed, the core reset clears the acknowledge before `reg_clk` samples it, and the still-open request performs a second snapshot after the reset that overwrites the counts and clears the reset bit, so the host sees near-zero counts and no sign of the reset.
+     - serious
+     - The core reset does not clear the `clk` side's acknowledge level, which falls only with the request, so a performed access is never performed again after the reset. The snapshot also copies the live reset bit into `SNAP_RESET_SEEN` in the same cycle as the counters, then clears the live bit, and the host reads `STATUS` after the counters, which covers a reset that falls between the snapshot and the reads.
+     - bench `test=core_reset` (reset in each cycle of a snapshot), `test=counters`

@@ -1,0 +1,288 @@
+Riesa-LDPC plan
+===============
+
+Riesa-LDPC is the hard-decision inner LDPC decoder of an 800G optical module DSP. It decodes eight lanes in eight identical tiles, hardened once and placed eight times, under a top level that holds the lane pipeline registers, the per-lane counters and a register port. The process is ASAP7 and the core clock is 1.125 GHz at SS (0.63 V, 100 C) with 5% OCV. The planned size is about 228,000 placed cells, 27,000 in each tile and 12,000 at the top, with no macros. The ports and registers are specified in the Riesa-LDPC interface note.
+
+Code
+----
+
+The code is quasi-cyclic. Its parity-check matrix H is a 3 x 18 array of 32 x 32 circulant permutation matrices, all 54 present, so N = 576, there are 96 checks, every variable has degree 3 and every check degree 18, and H has 1,728 ones (edges). Check 32r + i meets variable 32c + ((i + s(r, c)) mod 32). The shifts s(r, c) are frozen:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - row
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - 0
+     - 4
+     - 6
+     - 6
+     - 7
+     - 10
+     - 17
+     - 1
+     - 21
+     - 2
+     - 19
+     - 2
+     - 4
+     - 31
+     - 2
+     - 18
+     - 21
+     - 4
+     - 11
+   * - 1
+     - 16
+     - 22
+     - 13
+     - 9
+     - 18
+     - 0
+     - 4
+     - 25
+     - 31
+     - 18
+     - 3
+     - 31
+     - 23
+     - 0
+     - 0
+     - 27
+     - 17
+     - 21
+   * - 2
+     - 22
+     - 20
+     - 14
+     - 30
+     - 11
+     - 27
+     - 13
+     - 6
+     - 2
+     - 0
+     - 23
+     - 31
+     - 8
+     - 5
+     - 23
+     - 23
+     - 1
+     - 18
+
+The table comes from `model/shift_search.py` with its fixed seed, which also writes `rtl/riesa_code_pkg.sv` and `model/code_table.json`. The search draws each row column by column among the shifts that keep the 18 shift differences of every pair of rows distinct modulo 32, which is the condition for H to have no four-cycle. It then requires rank 94 for H and for its parity part (block columns 15 to 17). Each block row of H sums to the all-ones vector, so 94 is the largest rank possible, and the code has 576 - 94 = 482 dimensions. The search rejects a table with a four-cycle (`tests/cases/shifts_four_cycle.json`).
+
+The information set is bits 0 to 479 plus the two parity positions 543 and 575, which are the parity columns that Gaussian elimination leaves without a pivot. The model's encoder sets these two bits to 0 and solves the other 94 parity bits. The decoder never encodes and does not use the two known bits, so a transmitter that follows this encoder rule gets 480 information bits per frame.
+
+Decoding
+--------
+
+Decoding is flooding Gallager-B with one bit per edge.
+
+* At the load, every check-to-variable message C(c, v) is set to the channel bit ch(v), so the first variable-to-check message is the channel bit.
+* Iteration k writes C(k). The variable-to-check message V(v, c) is the majority of ch(v) and the messages of v's other two checks. The check returns C(c, v) as the parity of the other seventeen incoming messages, formed as the check's total parity XOR V(v, c).
+* The decision X(v) is the majority of ch(v) and the three check messages, with a 2-2 tie going to ch(v). So X(v) is the OR of the three messages when ch(v) is 1 and their AND when it is 0.
+* X(k) and the syndrome S(k) = H X(k) are formed from C(k). X(0) is the channel word.
+* The frame stops at the first k from 0 to 6 with S(k) = 0. If S(6) is not zero the frame fails, and its output is X(6).
+
+The reference model (`model/riesa_model.py`) gives C(k), X(k) and S(k) for every iteration, and the RTL matches it iteration by iteration.
+
+Tile units and pipeline
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - input register
+     - `u_input_register`
+     - registers `in_*` at the tile's south edge
+   * - input assembly
+     - `u_input_assembly`
+     - holds words 0 to 2 of a frame, while word 3 goes straight to the engine
+   * - iteration engine
+     - `g_engine[e].u_engine`
+     - channel bits and one message bit per edge, one full iteration per cycle
+   * - syndrome unit
+     - `g_engine[e].u_syndrome`
+     - decision and syndrome registers, run control and stop
+   * - correction counter
+     - `g_engine[e].u_correction`
+     - pipelined population count of X XOR ch at the output slot
+   * - output buffer
+     - `u_output_buffer`
+     - 480 information bits, fail flag and iteration count, released as four 120-bit words
+   * - control
+     - `u_control`
+     - framing, engine rotation, valid pipeline
+
+The tile is built with ENGINES = 2, so the iteration limit is 6 and each engine takes every second frame. The engine is chosen, and the rotation advances, only when word 3 of a complete frame is accepted, so an engine is loaded at most every eight cycles, whatever the aborted traffic.
+
+The pipeline below counts edges from the edge at which the top captures word 0 from `lane_in_data` (edge 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+   * - top lane input register captures word 0
+     - 1
+   * - tile input register captures word 0 (word 3 at 5)
+     - 2
+   * - engine load with word 3 and the assembled words 0 to 2 (L)
+     - 6
+   * - iterations 1 to 6 write C(1) to C(6)
+     - 7 to 12
+   * - X(6) and S(6) registered
+     - 13
+   * - output buffer load, word 0 on `out_data`
+     - 14 (word 3 at 17)
+   * - top lane output register, word 3 on `lane_out_data`
+     - 15 (word 3 at 18)
+
+The latency is therefore 18 cycles against the specification's 19 (23 with three engines). It is the same whether the engine stopped early or not, because the output buffer loads at the fixed slot L + 8. With two engines an engine is reloaded at L + 8, the same edge at which the output buffer and the correction counter read its X and channel bits.
+
+Run control and stop
+~~~~~~~~~~~~~~~~~~~~
+
+Each engine has a reset run flag, a syndrome-valid flag and a count of the X and S now held.
+
+* The load sets the run flag, opens every clock gate of the engine for that edge, clears syndrome-valid and zeroes the count. Syndrome-valid is set one edge later with X(0) and S(0).
+* The engine stops when run, syndrome-valid and either S = 0 or count = 6 hold. The run flag clears at the next edge, and the X and S gates are closed from that edge, because their enable is load OR (run AND NOT stop). The fail flag is S not zero and the iteration count is the count at the stop.
+* The message registers follow one cycle later through a registered, replicated copy of the run flag, because the one extra update of C is never used. This keeps the 96-bit OR of S away from the 1,728 message gates.
+* No gate enable depends on S alone, so a stale zero syndrome can never hold an engine, and reset clears the run flag.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - lane input registers
+     - `g_lane[l].u_lane_input`
+     - one register stage per lane in the south band (8 x 146)
+   * - lane output registers
+     - `g_lane[l].u_lane_output`
+     - one register stage per lane in the north band (8 x 123)
+   * - tiles
+     - `g_lane[l].u_tile`
+     - `riesa_tile`, one per lane
+   * - statistics relay
+     - `u_stat_relay`
+     - carries each tile's statistics bundle to the counters through equal register stages
+   * - lane counters
+     - `u_lane_counters`
+     - corrected bits, failed frames and iterations per lane, 48-bit saturating, with snapshots
+   * - register file
+     - `u_register_file`
+     - the register map on the `clk` side
+   * - register bridge
+     - `u_register_bridge`
+     - the four-phase port on `reg_clk` and its level handshake with `clk`
+   * - reset control
+     - `u_reset_control`
+     - a synchronizer per reset and a pipelined reset tree to the tiles
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - `clk`
+     - 0.888 ns (1.126 GHz, slightly faster than the specified 1.125 GHz)
+     - 10 ns
+   * - `reg_clk`
+     - 4.0 ns, asynchronous to `clk`
+     - 10 ns
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. Timing is closed at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 5% derates on cells and nets. `scan_en` is held at 0 by case analysis in `func` and at 1 in `shift`.
+
+The register port crosses by a level handshake. The request level is synchronized into `clk`, the `clk` side captures the held address, write flag and write data and performs the access, and its acknowledge level is synchronized back. Address and data are stable while the handshake is open. The `clk` side captures them at the edge after the synchronizer's second stage rises, which is at least one `clk` period after the first stage could have sampled the request level that was launched with them. So the held signals are bounded by `set_max_delay` of one `clk` period (0.888 ns) with `set_false_path -hold`, and the read data back into `reg_clk` by the same bound, which is far below the two `reg_clk` periods of the acknowledge synchronizer. A bound of one `reg_clk` period (4 ns) would pass timing and still let the `clk` side use the previous address. The crossings carry no clock group.
+
+Resets
+------
+
+`rst_n` and `reg_rst_n` are asynchronous and each is synchronized in its own domain by `sync_2ff`. Every register uses a synchronous reset, because the ASAP7 scan registers have no reset pin, and only control registers are reset. The synchronized core reset passes through a root register and one register per lane to the tile's `rst` pin, which the tile registers once more. The minimum lengths (8 `clk` cycles for `rst_n`, 4 `reg_clk` cycles for `reg_rst_n`), what each reset does alone and the outcome of each reset meeting an open access are given in the interface note. An access is accepted when the `clk` side performs it, which it never does in reset, and the `STATUS` bits tell the host that a core reset fell between two snapshots.
+
+Scan and clock gating
+---------------------
+
+Every register is scanned. Synthesis maps the registers to DFFHQN cells, and the project's scan script swaps them to SDFH cells (ASAP7 has no scan replacement that works in OpenROAD) and stitches the chains by location after global placement. SDFH has only an inverted output, so a chain inverts at every stage. Each tile has eight balanced chains. The top has its own chains, with the `reg_clk` registers on a chain of their own so that no lockup latch is needed. Every clock gate is the `clock_gate` wrapper around an ICG cell whose SE pin is driven by `scan_en`.
+
+The engines gate their message registers by block column, their channel registers by the load and their decision and syndrome registers by load OR (run AND NOT stop). The input assembly, output buffer and correction counter are gated by their own valids.
+
+Tile floorplan
+--------------
+
+The tile is square. From the estimated 7,400 registers and about 20,000 logic cells, its cell area after scan, tree and repair is near 6,000 um2, so at the specified 54% utilization the side is about 105 um. The outline is fixed from the measured cell area once the netlist is stable.
+
+Most wires in a tile run between the engines and the frame buffers, so the buffers sit in a spine across the middle. Engine 0 fills the south half and engine 1 the north half, each a full-width band about 105 x 45 um, with its syndrome unit and correction counter at its centre. Every check reaches one variable in each of the 18 block columns, so the block columns are spread across the band's width and the check wiring runs mostly east to west on M2, M4 and M6, which give more track than the vertical M3 and M5. Only the 146 input bits cross engine 0 and only the output word and statistics (about 140 bits) cross engine 1 to the north pins. `in_*` pins lie on the south edge, `out_*` and `stat_*` on the north edge, and `clk`, `rst` and `scan_*` on the west edge at the spine. Signals route on M1 to M6, and the power pins are the M6 straps.
+
+Top floorplan
+-------------
+
+The top is a rectangle with the tiles in two rows of four, all in the same orientation. Lane 2j is the south tile of column j and lane 2j + 1 the north tile. The channels are 10 um between tiles in a row and 12 um between the rows. The lane input registers sit in a south band, the lane output registers in a north band, and the counters, register bridge and reset synchronizers in a west band, every band at most 12 um wide.
+
+* Width: west band 12 um, four tiles of 105 um and three channels of 10 um give 462 um, about 470 um with the core margin.
+* Height: south band 12 um, two tiles of 105 um, one 12 um channel and the north band 12 um give 246 um, about 245 um.
+
+Lane input pins lie on the south edge under their column and output pins on the north edge above it. North-row inputs and south-row outputs cross the other tile on M7, which runs vertically, without repeaters. A 120 um M7 wire adds about 20 ps of RC, so each crossing fits in one cycle. The top routes to M7, and M8 and M9 carry only power.
+
+Power and IR drop
+-----------------
+
+Supply enters from flip-chip bumps at a 45 um pitch over the whole die, alternating VDD and VSS in a checkerboard, so bumps of one rail are 63.6 um apart. M8 (horizontal) and M9 (vertical) carry only power and form a wide mesh sized for the bump spacing. M7 straps drop it onto the tiles' M6 straps and the top's own rows. Each tile has M1 and M2 rails under M5 and M6 straps at the stock 5.4 um pitch. The pitch over the engines is changed only where the IR map shows a hot spot, with the congestion map beside it.
+
+The limit is 3% per rail at 1.25 times the power-virus power. Static drop is linear in current, so this is 2.4% at the virus power, which is what the sign-off measures. We share it as 0.8% inside the tile (from its M6 pins to the cells) and 1.6% at the top (from the bumps to the tile pins and the top's cells). The split may move once both levels are measured, with the sum held at 2.4%. The power-virus estimate is 15 to 20 mW per tile at the typical corner and 130 to 170 mW for the die. It stays an estimate until the first power run.
+
+Power virus
+~~~~~~~~~~~
+
+The virus is the testbench's `workload` run. All eight lanes get back-to-back frames that never converge, so every engine runs the load and six iterations in every eight cycles, which is the highest duty the pipeline allows. The duty alone does not fix the activity, because a frame that never converges can still leave most messages steady. The virus frames are therefore specified as data. Frame n has block column n mod 18 all ones and the other 17 columns all zero, and is complemented when n div 2 is odd. Every check then sees exactly one column that differs from the rest, C(1) is 0 towards that column and 1 towards the others, C(2) is the complement of C(1), and from then on all 1,728 messages and all 576 decisions toggle in every iteration while every syndrome bit stays 1. The model's tests assert this for every virus frame. With two engines frame n goes to engine n mod 2, so the polarity alternates between successive loads of one engine and 16 of the 18 block columns of its channel and message registers toggle at each reload too. Random failing frames toggle about half the messages, so they give less power. The comparison by instance power on the netlist, and the IR run on the worst of these, belong to the power sign-off.
+
+Timing budgets
+--------------
+
+The iteration loop closes in one cycle. It runs from a message register through the variable's majority, a wire to the check, a five-level XOR tree and the exclusion XOR, a wire back, the load multiplexer and the scan register's setup. At SS we estimate 600 to 650 ps of the 888 ps, two wire hops of up to 50 um being about 90 ps each. The decision and syndrome path has the same shape. The stop path is the OR of 96 syndrome bits to a few clock-gate enables in one cycle.
+
+The tile registers every input at its edge and drives every output from a register. Its budget at each pin is 40% of the period inside the tile and 60% outside, so its input and output delays are 532.8 ps in `func` and half the period in `shift`, with the top's driver and load. Lane input ports have 400 ps of input delay, lane outputs 355 ps of output delay and the register port half its 4 ns period.
+
+Every port delay counts from the mean clock arrival at the registers that the port meets. The clock's insertion delay is therefore outside every port budget, and the minimum input delay of 0 needs no hold padding at the lane inputs as long as the lane registers stay within the sign-off's skew window of their mean arrival. Without that convention a lane output would have to carry the clock trunk from the west pin to the east tiles (about 420 um), a tile-depth tree, clock-to-output and the output buffer inside 508 ps, and every lane input would need hold padding of the same 400 ps. The integration note states what the chip must provide instead. The top balances its lane registers against the tiles' internal clock latency, which the tile's timing model gives, and flat timing checks it.
+
+Size and engine count
+---------------------
+
+ENGINES is 2, the planned count, with an iteration limit of 6 and a latency of 18 cycles. The cell count by unit at the first synthesis is recorded in the run table, and the choice is revisited only if two engines come out far from 27,000 cells per tile.
+
+Verification
+------------
+
+The testbench (`tb/`) is written from the interface note and checks every output against the frame records that the model writes to `tests/cases/`. Its runs are listed in the design review table against the findings that they cover. The project's own checks add a scan shift simulation through every chain, a four-state reset simulation in Icarus, flat timing across the hierarchy and the floorplan targets.
