@@ -16,6 +16,7 @@
   "rtl/lane_input_register.sv",
   "rtl/lane_output_register.sv",
   "rtl/stat_relay.sv",
+  "rtl/statistic_counter.sv",
   "rtl/lane_counters.sv",
   "rtl/register_bridge.sv",
   "rtl/register_file.sv",
@@ -23,17 +24,73 @@
  ],
  "inc": [],
  "clocks": [
-  {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
-  {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  {
+   "port": "clk",
+   "period_ns": 0.888,
+   "target_ns": 0.888
+  },
+  {
+   "port": "reg_clk",
+   "period_ns": 4.0,
+   "target_ns": 4.0
+  }
  ],
- "reset": {"port": "rst_n", "active": "low", "sync": false},
- "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
- "bench": null,
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "reg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "riesa_tb",
+  "files": [
+   "tb/riesa_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "timescale": "1ns/1ps",
+  "seconds": 30,
+  "plusargs": [
+   "+test=workload",
+   "+test=converge",
+   "+test=gaps",
+   "+test=aborts",
+   "+test=counters",
+   "+test=registers",
+   "+test=core_reset",
+   "+test=reg_reset",
+   "+test=both_resets +seed=1",
+   "+test=both_resets +seed=2",
+   "+test=mixed +seed=1",
+   "+test=mixed +seed=2"
+  ]
+ },
  "spec": "doc/plan.rst",
  "model": "model/riesa_model.py",
- "macros": [],
+ "macros": [
+  "riesa_tile"
+ ],
  "platform": "asap7",
- "flow": {"config": "flow/config.mk", "sdc": ["constraints/riesa_top/func.sdc"]},
- "goal": {"figure": "bench_lane_coded_bits_per_cycle", "claimed": null},
- "lineage": {"kind": "own", "documents": []}
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/riesa_top/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_lane_coded_bits_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
 }

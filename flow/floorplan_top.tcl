@@ -1,0 +1,158 @@
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# TILES
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\[(\d+)\]\.u_tile$} [plain_name $inst] -> lane]} {
+    dict set tiles $lane $inst
+  }
+}
+if {[dict size $tiles] != 8} {
+  error "found [dict size $tiles] tiles, expected 8"
+}
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+
+# OUTLINE
+# Tiles stand in two rows of four. Across the die every offset is a multiple
+# of 0.432 um, which keeps the tiles on the sites and on the M4 and M5
+# tracks; up the die every offset is a whole number of rows.
+set x_step 0.432
+set y_step 0.27
+set margin 1.08
+set west_band [expr {$x_step * floor(12.0 / $x_step)}]
+set channel [expr {$x_step * round(10.0 / $x_step)}]
+set south_band [expr {$y_step * floor(12.0 / $y_step)}]
+set north_band $south_band
+set row_gap [expr {$y_step * floor(12.0 / $y_step)}]
+
+set core_width [expr {$west_band + 4 * $tile_width + 3 * $channel}]
+set core_height [expr {$south_band + 2 * $tile_height + $row_gap + $north_band}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "Floorplan: tile %.2f x %.2f um, die %.2f x %.2f um" \
+  $tile_width $tile_height $die_width $die_height]
+
+# Lane 2j is the south tile of column j and lane 2j+1 the north tile.
+for {set column 0} {$column < 4} {incr column} {
+  set x($column) [expr {$x_step * round(($margin + $west_band + $column * ($tile_width + $channel)) / $x_step)}]
+}
+set y(0) [expr {$margin + $south_band}]
+set y(1) [expr {$y(0) + $tile_height + $row_gap}]
+dict for {lane inst} $tiles {
+  set column [expr {$lane / 2}]
+  set row [expr {$lane % 2}]
+  place_inst -name [$inst getName] -location [list $x($column) $y($row)] -orientation R0 -status FIRM
+  puts [format "Tile %s at (%.3f, %.3f)" [plain_name $inst] $x($column) $y($row)]
+}
+
+# A row-free halo of 1.08 um round each tile keeps its edge pins reachable.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# BANDS
+# Lane input registers fill the south band, lane output registers the north
+# band, and counters, register port and reset synchronizers the west band.
+# The statistics relay stays free, to be placed along the channels.
+proc make_band {block name patterns box} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [plain_name $inst]]} {
+        $group addInst $inst
+        incr count
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+    }
+  }
+  if {$count == 0} { error "band $name: no cell matches $patterns" }
+  lassign $box x0 y0 x1 y1
+  puts [format "Band %s: %.2f to %.2f um across, %.2f to %.2f um up, %d cells, %.0f um2, %.0f%% of the band" \
+    $name $x0 $x1 $y0 $y1 $count $area [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+set core_top [expr {$margin + $core_height}]
+set core_right [expr {$margin + $core_width}]
+make_band $block south [list {g_lane\[*\].u_lane_input.*}] \
+  [list $margin $margin $core_right $y(0)]
+make_band $block north [list {g_lane\[*\].u_lane_output.*}] \
+  [list $margin [expr {$y(1) + $tile_height}] $core_right $core_top]
+make_band $block west [list u_lane_counters.* u_register_bridge.* u_register_file.* u_reset_control.*] \
+  [list $margin $y(0) $x(0) [expr {$y(1) + $tile_height}]]
+
+# PINS
+source [file dirname [info script]]/pins.tcl
+
+# Each column takes the pins of its two lanes, bit by bit alternately, so
+# that every pin lies under or over the matching pin of both tiles.
+proc lane_ports {block lanes buses} {
+  set ports {}
+  foreach bus $buses {
+    lassign $bus base width
+    for {set bit 0} {$bit < $width} {incr bit} {
+      foreach lane $lanes {
+        set port "$base\[[expr {$lane * $width + $bit}]\]"
+        if {[$block findBTerm $port] eq "NULL"} { error "no port $port" }
+        lappend ports $port
+      }
+    }
+  }
+  return $ports
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set lanes [list [expr {2 * $column}] [expr {2 * $column + 1}]]
+  set from [expr {round($x($column) * $dbu)}]
+  set to [expr {round(($x($column) + $tile_width) * $dbu)}]
+  place_edge $block [lane_ports $block $lanes {{lane_in_valid 1} {lane_in_sof 1} {lane_in_data 144}}] \
+    south M5 $from $to
+  place_edge $block [lane_ports $block $lanes \
+    {{lane_out_valid 1} {lane_out_sof 1} {lane_out_fail 1} {lane_out_data 120}}] north M5 $from $to
+}
+
+# Clock and core reset at mid height, the register port above them and
+# scan below, all on the west edge.
+set middle [expr {round(($y(0) + $tile_height + $row_gap / 2) * $dbu)}]
+set pitch [expr {round(0.48 * $dbu)}]
+place_edge $block {rst_n clk} west M4 [expr {$middle - 2 * $pitch}] [expr {$middle + 2 * $pitch}]
+set register_ports [ports_matching $block {reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
+place_edge $block $register_ports west M4 [expr {$middle + 4 * $pitch}] \
+  [expr {$middle + (4 + [llength $register_ports]) * $pitch}]
+set scan_ports [ports_matching $block {scan_en scan_in* scan_out*}]
+place_edge $block $scan_ports west M4 [expr {$middle - (4 + [llength $scan_ports]) * $pitch}] \
+  [expr {$middle - 4 * $pitch}]
+
+set unplaced [lmap bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] eq "SIGNAL"} {
+    $bterm getName
+  } else continue
+}]
+if {[llength $unplaced]} { error "ports without a pin: $unplaced" }
+
+report_design_area
+write_def [file rootname $::env(OUT_DB)].def
+write_db $::env(OUT_DB)

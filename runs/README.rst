@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on the netlist in mode `func`, with ideal clocks and no wires, so their slack leaves out wire delay and the clock tree. Overflow and DRC do not apply before global route and routing. Area is the cell area of the netlist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - tile
+     - synthesis
+     - 39.4
+     - 0
+     - -14.0
+     - n/a
+     - n/a
+     - 6,390
+     - Tile synthesis mapping
+   * - synth-2
+     - tile
+     - synthesis
+     - 109.6
+     - 0
+     - -10.3
+     - n/a
+     - n/a
+     - 6,062
+     - Tile synthesis mapping
+   * - synth-3
+     - tile
+     - scan
+     - 246.7
+     - 0
+     - -2.6
+     - n/a
+     - n/a
+     - 6,110 (before scan)
+     - Tile synthesis mapping
+   * - synth-4
+     - top
+     - scan
+     - 323.0
+     - 0
+     - -341.9
+     - n/a
+     - n/a
+     - 2,615 (tiles excluded)
+     - Constraints at early sign-off
