@@ -56,3 +56,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - n/a
      - 2,615 (tiles excluded)
      - Constraints at early sign-off
+   * - tile-place-1
+     - tile
+     - placement
+     - 67.0
+     - 0
+     - 3.7 (FF), 16.2 (SS)
+     - n/a
+     - n/a
+     - 6,787 (cells), 6,836 with taps
+     - Tile placement and global route
+   * - tile-groute-d60
+     - tile
+     - global route
+     - -19.7
+     - -145
+     - 1.8 (FF), 8.6 (SS)
+     - 58,028
+     - n/a
+     - 6,801
+     - Tile placement and global route

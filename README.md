@@ -2,28 +2,38 @@
 
 Riesa-LDPC is the hard-decision inner LDPC decoder of an 800G optical module DSP. Eight identical tiles (`riesa_tile`) each decode one lane of a quasi-cyclic (576, 482) code by flooding Gallager-B with one bit per edge, one full iteration per cycle, in two iteration engines. The top level (`riesa_top`) holds the lane pipeline registers, per-lane statistics counters and a register port on its own clock. The target is ASAP7 at 1.125 GHz (0.888 ns) at SS, 0.63 V, 100 C, about 228,000 placed cells and no macros.
 
-![Placed tile after global route](runs/tile_groute_layout.png)
+![Placed tile](runs/tile_place_layout.png)
 
-The picture is the tile after placement and global route (run `tile-place-1` in `runs/`).
+The picture is the tile after placement (run tile-place-1 in `runs/`): engine 0 in the south band, the spine across the middle, engine 1 in the north band.
 
 ## Status
 
-The design is **not signed off**. This is the trial-netlist stage: the RTL, testbench, reference model, constraints and the tile flow through placement and global route exist. Routing, GDS, power, IR and the whole `signoff run` at both levels are the next stage. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL, testbench, reference model, constraints and the tile flow through placement exist, and the tile meets timing at placement. The tile's global route still overflows on the vertical layers, so the floorplan is not yet accepted. The top is synthesized, and its floorplan script exists but has not been accepted. Routing, GDS, power, IR and the whole `signoff run` at both levels are the next stage. Open items are listed in `signoff/pending` and in the section below.
+
+## Open items
+
+- Tile global route overflows (58,028 gcell edges on M3 and M5, run tile-groute-d60). The block columns are not yet spread across the engine bands.
+- Top floorplan, channel widths and pin plan are not yet checked by a run.
+- `make lint` stops on the unused `KNOWN_POSITIONS` parameter of the generated code package.
+- Three mutants survived the bench (bit 2 of a correction-counter partial sum, and two reset mutants that act only inside a reset window); the bench met both mutant bars in that run.
+- Gate-level simulation, coverage, equivalence, crossings, timing with a clock tree, routing, GDS, power and IR have not been run.
+- The four-state reset simulation in Icarus cannot read the generated package yet (Icarus does not support unpacked array parameters).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, core | 1.125 GHz at SS with OCV | 0.888 ns period; tile placed WNS TILE_WNS ns at SS | tile-place-1 |
-| Hold | met at SS and FF | tile placed hold WNS TILE_HOLD ns (SS), TILE_HOLD_FF ns (FF) | tile-place-1 |
+| Clock, core | 1.125 GHz at SS with OCV | 0.888 ns; tile placed WNS +0.067 ns at SS, -0.020 ns with global-route wires | tile-place-1 |
+| Hold | met at SS and FF | tile placed hold WNS +0.016 ns (SS), +0.004 ns (FF) | tile-place-1, tile-groute-d60 |
 | Throughput | 144 coded bits per cycle per tile | 144 (`FIGURE lane_coded_bits_per_cycle`) | bench `test=workload` |
 | Latency | at most 19 cycles | 18 cycles for every frame | every bench run |
-| Tile cells | about 27,000 | TILE_CELLS placed (SYNTH_CELLS at synthesis) | tile-place-1 |
-| Tile utilization | 54% | TILE_UTIL% | tile-place-1 |
-| SLVT share | at most 28% of cells | TILE_SLVT% | tile-place-1 |
+| Tile cells | about 27,000 | 39,774 placed (39,001 at synthesis) | tile-place-1 |
+| Tile utilization | 54% | 54.2% | tile-place-1 |
+| SLVT share | at most 28% of cells | 12.1% | tile-place-1 |
+| Tile global-route overflow | 0 before detailed routing | 58,028 gcell edges, M3 and M5 | tile-groute-d60 |
 | Top channels | at most 12 um | not yet measured | |
 | Static IR drop | 3% at 1.25 times virus power | not yet run | |
 | Sign-off | SIGNOFF PASS at both levels | not yet run whole | |
 
-Figures come from commit COMMIT and the runs named in `runs/README.rst`.
+Figures come from the runs named in `runs/README.rst`, made with the flow as committed here. The tile cell count is 1.5 times the plan's 27,000: the parity trees alone take about 13,400 two-input XOR cells. ENGINES stays at 2, because three engines would take the tile further from 27,000.
 
 ## Layout of the repository
 
