@@ -1,6 +1,4 @@
 import argparse
-import csv
-
 import klayout.db as db
 import klayout.lay as lay
 
@@ -24,20 +22,85 @@ CONGESTION_STEPS = [
 
 
 def read_cells(path):
-    shapes = {"die": None, "region": [], "cell": [], "pin": []}
+    shapes = {"die": None, "region": [], "cell": [], "pin": [], "layer": []}
     with open(path) as file:
         for line in file:
             words = line.split()
             if not words:
+                continue
+            if words[0] == "layer":
+                name, direction, pitch, adjustment = words[1:5]
+                shapes["layer"].append((name, direction, float(pitch), float(adjustment)))
                 continue
             box = [float(value) for value in words[-4:]]
             if words[0] == "die":
                 shapes["die"] = box
             else:
                 shapes[words[0]].append((words[1], box))
-    if shapes["die"] is None:
-        raise SystemExit(f"{path}: no die line")
+    if shapes["die"] is None or not shapes["layer"]:
+        raise SystemExit(f"{path}: no die or layer lines")
     return shapes
+
+
+def read_guides(path):
+    """Route guides as {net: [(layer, x0, y0, x1, y1)]} in microns."""
+    guides = {}
+    net = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words or words[0] == "(":
+                continue
+            if words[0] == ")":
+                net = None
+            elif net is None:
+                net = words[0]
+                guides[net] = []
+            else:
+                x0, y0, x1, y1 = (int(value) / 1000.0 for value in words[:4])
+                guides[net].append((words[4], x0, y0, x1, y1))
+    if not guides:
+        raise SystemExit(f"{path}: no route guides")
+    return guides
+
+
+def gcell_usage(shapes, guides):
+    """Each gcell's highest track usage over the routing layers, in percent.
+
+    A net uses one track of a layer in every gcell that its guide on that
+    layer covers, and a gcell holds the layer's tracks across it, less the
+    global router's adjustment.
+    """
+    layers = {name: (direction, pitch, adjustment) for name, direction, pitch, adjustment in shapes["layer"]}
+    boxes = [box for boxes in guides.values() for box in boxes if box[0] in layers]
+    width = min(box[3] - box[1] for box in boxes)
+    height = min(box[4] - box[2] for box in boxes)
+    origin_x = min(box[1] for box in boxes)
+    origin_y = min(box[2] for box in boxes)
+    counts = {}
+    for boxes in guides.values():
+        covered = set()
+        for layer, x0, y0, x1, y1 in boxes:
+            if layer not in layers:
+                continue
+            for column in range(round((x0 - origin_x) / width), round((x1 - origin_x) / width)):
+                for row in range(round((y0 - origin_y) / height), round((y1 - origin_y) / height)):
+                    covered.add((layer, column, row))
+        for key in covered:
+            counts[key] = counts.get(key, 0) + 1
+    usage = {}
+    for (layer, column, row), count in counts.items():
+        direction, pitch, adjustment = layers[layer]
+        across = height if direction == "horizontal" else width
+        tracks = across / pitch * (1.0 - adjustment)
+        percent = 100.0 * count / tracks
+        usage[(column, row)] = max(usage.get((column, row), 0.0), percent)
+    cells = []
+    for (column, row), percent in usage.items():
+        x0 = origin_x + column * width
+        y0 = origin_y + row * height
+        cells.append((x0, y0, x0 + width, y0 + height, percent))
+    return cells
 
 
 def new_layout():
@@ -96,7 +159,7 @@ def draw_layout(shapes, path, width):
     save(layout, top, colours, path, width)
 
 
-def draw_congestion(shapes, heatmap, path, width):
+def draw_congestion(shapes, gcells, path, width):
     layout, top = new_layout()
     colours = {(1, 0): (0x000000, False)}
     top.shapes(layout.layer(1, 0)).insert(box_of(layout, shapes["die"]))
@@ -104,19 +167,9 @@ def draw_congestion(shapes, heatmap, path, width):
     for index, (_, colour) in enumerate(CONGESTION_STEPS):
         layers.append(layout.layer(20 + index, 0))
         colours[(20 + index, 0)] = (colour, True)
-    count = 0
-    with open(heatmap) as file:
-        for row in csv.reader(file):
-            try:
-                values = [float(value) for value in row[:5]]
-            except ValueError:
-                continue
-            x0, y0, x1, y1, usage = values
-            step = max(index for index, (bound, _) in enumerate(CONGESTION_STEPS) if usage >= bound)
-            top.shapes(layers[step]).insert(box_of(layout, (x0, y0, x1, y1)))
-            count += 1
-    if count == 0:
-        raise SystemExit(f"{heatmap}: no gcells read")
+    for x0, y0, x1, y1, usage in gcells:
+        step = max(index for index, (bound, _) in enumerate(CONGESTION_STEPS) if usage >= bound)
+        top.shapes(layers[step]).insert(box_of(layout, (x0, y0, x1, y1)))
     regions = layout.layer(2, 0)
     colours[(2, 0)] = (0x000000, False)
     for _, box in shapes["region"]:
@@ -127,14 +180,17 @@ def draw_congestion(shapes, heatmap, path, width):
 def main():
     parser = argparse.ArgumentParser(description="Draw the placement by band and the routing congestion.")
     parser.add_argument("cells")
-    parser.add_argument("heatmap")
+    parser.add_argument("guides")
     parser.add_argument("layout_png")
     parser.add_argument("congestion_png")
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
     shapes = read_cells(args.cells)
+    gcells = gcell_usage(shapes, read_guides(args.guides))
     draw_layout(shapes, args.layout_png, args.width)
-    draw_congestion(shapes, args.heatmap, args.congestion_png, args.width)
+    draw_congestion(shapes, gcells, args.congestion_png, args.width)
+    busiest = sorted(gcells, key=lambda cell: cell[4])[-1]
+    print(f"{len(gcells)} gcells, the busiest at ({busiest[0]:.1f}, {busiest[1]:.1f}) um uses {busiest[4]:.0f}% of a layer")
 
 
 if __name__ == "__main__":

@@ -16,38 +16,39 @@ tee -file $reports/5_groute_overflow.rpt [list global_route -verbose -allow_cong
 estimate_parasitics -global_routing
 report_stage $reports/5_groute
 
+write_db $::env(OUT_DB)
+
 # PICTURES
-# Cell outlines by band, pins and the routing congestion per gcell go to
+# Cell outlines by band, pins, the routing layers and the route guides go to
 # text files that draw_maps.py turns into pictures.
+write_guides $reports/5_groute.guide
 set dbu [$block getDbUnitsPerMicron]
+proc microns {box dbu} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+}
 set file [open $reports/5_groute_cells.txt w]
-set die [$block getDieArea]
-puts $file "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+puts $file "die die [microns [$block getDieArea] $dbu]"
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
-    puts $file "region [$region getName] [expr {[$box xMin] / double($dbu)}] \
-      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
-      [expr {[$box yMax] / double($dbu)}]"
+    puts $file "region [$region getName] [microns $box $dbu]"
   }
 }
 foreach inst [$block getInsts] {
   set group [$inst getGroup]
-  set kind [expr {$group eq "NULL" ? "other" : [$group getName]}]
-  set box [$inst getBBox]
-  puts $file "cell $kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  puts $file "cell [expr {$group eq "NULL" ? "other" : [$group getName]}] [microns [$inst getBBox] $dbu]"
 }
 foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  puts $file "pin [$bterm getName] [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
-    [expr {[$box yMax] / double($dbu)}]"
+  puts $file "pin [$bterm getName] [microns [$bterm getBBox] $dbu]"
+}
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+set tech [ord::get_db_tech]
+for {set level [[$tech findLayer $bottom] getRoutingLevel]} {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
+  puts $file "layer [$layer getName] [string tolower [$layer getDirection]] [expr {double($pitch) / $dbu}] \
+    $::env(ROUTING_ADJUSTMENT)"
 }
 close $file
-gui::dump_heatmap Routing $reports/5_groute_congestion.csv
-
-write_db $::env(OUT_DB)
 
 # OVERFLOW
 set overflow -1

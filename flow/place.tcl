@@ -59,6 +59,7 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 global_placement {*}$placement_args
 
 # SCAN CHAINS
+set ::scan_chain_file [file join [file dirname $::env(OUT_DB)] scan_chains.txt]
 source $::env(SCAN_STITCH_TCL)
 
 # Scan ports get their buffers only now, because the stitching connects them.

@@ -55,11 +55,12 @@ $(TILE)/5_groute.stamp: FORCE $(TILE)/4_place.odb
 	$(call stamp,flow/groute.tcl flow/pnr_load.tcl flow/pnr_reports.tcl flow/draw_maps.py $(TILE_SDC) \
 	  $(TILE)/4_place.odb,$(TILE_ROUTE_SETTINGS) $(TOOL_VERSIONS))
 
+# The pictures are drawn also when the route overflows, to show where.
 $(TILE)/5_groute.odb: $(TILE)/5_groute.stamp
-	$(call pnr_env,$(TILE)/4_place.odb,$@) $(TILE_ROUTE_SETTINGS) \
-	$(call run_openroad,flow/groute.tcl,$(TILE)/5_groute.log)
+	status=0; $(call pnr_env,$(TILE)/4_place.odb,$@) $(TILE_ROUTE_SETTINGS) \
+	$(call run_openroad,flow/groute.tcl,$(TILE)/5_groute.log) || status=$$?; \
 	$(KLAYOUT_PYTHON) flow/draw_maps.py $(TILE)/reports/5_groute_cells.txt \
-	  $(TILE)/reports/5_groute_congestion.csv $(TILE_PICTURES)
+	  $(TILE)/reports/5_groute.guide $(TILE_PICTURES) && exit $$status
 
 .PHONY: floorplan-tile place-tile groute-tile
 floorplan-tile: $(TILE)/3_floorplan.odb

@@ -66,6 +66,16 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - n/a
      - 6,787 (cells), 6,836 with taps
      - Tile placement and global route
+   * - tile-groute-1
+     - tile
+     - global route
+     - 29.9
+     - 0
+     - 4.2 (FF), 17.3 (SS)
+     - 0
+     - n/a
+     - 6,787
+     - Tile placement and global route
    * - tile-groute-d60
      - tile
      - global route

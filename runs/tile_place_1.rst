@@ -19,16 +19,24 @@ The worst setup path runs from a channel register of `g_engine[0].u_engine` into
 Global route
 ------------
 
-The global route of the same floorplan does not converge. Run tile-groute-d60 (a working copy of the flow with a placement density of 0.62, otherwise the committed settings) ended with 58,028 overflowed gcell edges, nearly all vertical:
+Run tile-groute-1 is `make groute-tile THREADS=4` on that placement. The global route completes with no overflow, and setup at SS with global-route parasitics keeps +29.9 ps:
 
 ::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2              309501        153511           49.60%             3 /  1 / 81
-    M3              450697        407238           90.36%             0 /  8 / 46280
-    M4              345483        186117           53.87%             3 /  1 / 70
-    M5              332689        261712           78.67%             0 /  5 / 11590
-    M6              212020         56277           26.54%             1 /  1 /  7
-    Total          1650390       1064855           64.52%             7 / 16 / 58028
+    M2              309442        134592           43.50%             0 /  0 /  0
+    M3              450697        217159           48.18%             0 /  0 /  0
+    M4              345483        133731           38.71%             0 /  0 /  0
+    M5              332689         73081           21.97%             0 /  0 /  0
+    M6              212020         44627           21.05%             0 /  0 /  0
+    Total          1650331        603190           36.55%             0 /  0 /  0
 
-With the wires of that route, setup at SS fell from +39.5 ps at placement to -19.7 ps. The horizontal layers are half used while M3 and M5 overflow, so the check wiring does not yet run east to west as the floorplan intends. The placer is free to place each engine's variables anywhere in the 113 x 51 um band, and nothing yet spreads the 18 block columns across the band's width. The placement picture (`tile_place_layout.png`, drawn from `4_place.odb` by the global-route stage's drawing code with the supply pins left out) also shows each engine packed into the middle of its band at the placement density of 0.70, with empty margins at the band edges, so the local track demand is higher than the band's average utilization suggests. Spreading the block columns across the band and a placement density nearer the utilization are the next changes to the floorplan, judged again at global route before detailed routing starts. Detailed routing was not run.
+    setup_wns_slow_ns = 0.0299
+    hold_wns_slow_ns = 0.0173
+    hold_wns_fast_ns = 0.0042
+
+The stage then stopped on `[ERROR GUI-0072] "Routing Congestion" is not populated with data`, because the congestion heat map is read from the GUI's data, which a batch session does not fill. So the stage wrote no `5_groute.odb` and no congestion picture, and `make groute-tile` exits with an error. The figures above come from the reports that the stage wrote before that line. M3 carries the most demand (48%) although the check wiring was planned east to west, so the block columns are not yet spread across the bands as intended.
+
+An earlier route of a working copy of the scripts during development (run tile-groute-d60, placement density 0.62) overflowed 58,028 gcell edges, 46,280 of them on M3 and 11,590 on M5, and lost 59 ps of setup to route wires. Its scripts were changed before they were committed, and we have not isolated which change removed the overflow, so that run decides nothing beyond showing that the vertical layers are the ones at risk.
+
+The placement picture (`tile_place_layout.png`, drawn from `4_place.odb` by the global-route stage's drawing code with the supply pins left out) shows each engine packed into the middle of its band at the placement density of 0.70, with empty margins at the band edges. Detailed routing was not run.

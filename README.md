@@ -8,27 +8,27 @@ The picture is the tile after placement (run tile-place-1 in `runs/`): engine 0 
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the tile flow through placement exist, and the tile meets timing at placement. The tile's global route still overflows on the vertical layers, so the floorplan is not yet accepted. The top is synthesized, and its floorplan script exists but has not been accepted. Routing, GDS, power, IR and the whole `signoff run` at both levels are the next stage. Open items are listed in `signoff/pending` and in the section below.
+The design is **not signed off**. The RTL, testbench, reference model, constraints and the tile flow through placement exist, and the tile meets timing at placement and global route with no overflow. The top is synthesized, and its floorplan script exists but has not been accepted. Routing, GDS, power, IR and the whole `signoff run` at both levels are the next stage. Open items are listed in `signoff/pending` and in the section below.
 
 ## Open items
 
-- Tile global route overflows (58,028 gcell edges on M3 and M5, run tile-groute-d60). The block columns are not yet spread across the engine bands.
+- The global-route stage stops on the congestion heat-map dump (GUI-0072) after routing, so it writes no database or congestion picture yet. M3 carries the most demand, so the block columns are not yet spread across the engine bands as planned.
 - Top floorplan, channel widths and pin plan are not yet checked by a run.
 - `make lint` stops on the unused `KNOWN_POSITIONS` parameter of the generated code package.
-- Three mutants survived the bench (bit 2 of a correction-counter partial sum, and two reset mutants that act only inside a reset window); the bench met both mutant bars in that run.
+- Mutants met both bars at both levels, with survivors that still need better tests: a correction-counter partial-sum bit that no converging vector reaches, reset mutants that act only inside a reset window, a forced message-register enable and a forced output-buffer valid mask.
 - Gate-level simulation, coverage, equivalence, crossings, timing with a clock tree, routing, GDS, power and IR have not been run.
 - The four-state reset simulation in Icarus cannot read the generated package yet (Icarus does not support unpacked array parameters).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, core | 1.125 GHz at SS with OCV | 0.888 ns; tile placed WNS +0.067 ns at SS, -0.020 ns with global-route wires | tile-place-1 |
-| Hold | met at SS and FF | tile placed hold WNS +0.016 ns (SS), +0.004 ns (FF) | tile-place-1, tile-groute-d60 |
+| Clock, core | 1.125 GHz at SS with OCV | 0.888 ns; tile WNS +0.067 ns at SS placed, +0.030 ns with global-route parasitics | tile-place-1 |
+| Hold | met at SS and FF | tile placed hold WNS +0.016 ns (SS), +0.004 ns (FF) | tile-place-1, tile-groute-1 |
 | Throughput | 144 coded bits per cycle per tile | 144 (`FIGURE lane_coded_bits_per_cycle`) | bench `test=workload` |
 | Latency | at most 19 cycles | 18 cycles for every frame | every bench run |
 | Tile cells | about 27,000 | 39,774 placed (39,001 at synthesis) | tile-place-1 |
 | Tile utilization | 54% | 54.2% | tile-place-1 |
 | SLVT share | at most 28% of cells | 12.1% | tile-place-1 |
-| Tile global-route overflow | 0 before detailed routing | 58,028 gcell edges, M3 and M5 | tile-groute-d60 |
+| Tile global-route overflow | 0 before detailed routing | 0 (M3 at 48% of its track) | tile-groute-1 |
 | Top channels | at most 12 um | not yet measured | |
 | Static IR drop | 3% at 1.25 times virus power | not yet run | |
 | Sign-off | SIGNOFF PASS at both levels | not yet run whole | |
@@ -56,7 +56,7 @@ The build needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, KLayout
 ## Build and test
 
 ```
-make ci                 # the test command that CI runs
+make -j3 ci             # the test command that CI runs
 make synth-tile         # tile synthesis, build/riesa_tile/1_synth.v
 make groute-tile        # tile through scan, floorplan, placement and global route
 make synth-top floorplan-top
