@@ -42,9 +42,9 @@ def read_cells(path):
     return shapes
 
 
-def read_guides(path):
-    """Route guides as {net: [(layer, x0, y0, x1, y1)]} in microns."""
-    guides = {}
+def read_segments(path):
+    """Global route wires as {net: [(layer, x0, y0, x1, y1)]} in DBU, vias left out."""
+    segments = {}
     net = None
     with open(path) as file:
         for line in file:
@@ -55,52 +55,51 @@ def read_guides(path):
                 net = None
             elif net is None:
                 net = words[0]
-                guides[net] = []
-            else:
-                x0, y0, x1, y1 = (int(value) / 1000.0 for value in words[:4])
-                guides[net].append((words[4], x0, y0, x1, y1))
-    if not guides:
-        raise SystemExit(f"{path}: no route guides")
-    return guides
+                segments[net] = []
+            elif words[2] == words[5] and (words[0], words[1]) != (words[3], words[4]):
+                x0, y0, x1, y1 = (int(words[index]) for index in (0, 1, 3, 4))
+                segments[net].append((words[2], min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    if not segments:
+        raise SystemExit(f"{path}: no global route")
+    return segments
 
 
-def gcell_usage(shapes, guides):
-    """Each gcell's highest track usage over the routing layers, in percent.
+def gcell_usage(shapes, segments):
+    """Each gcell's highest edge usage over the routing layers, in percent.
 
-    A net uses one track of a layer in every gcell that its guide on that
-    layer covers, and a gcell holds the layer's tracks across it, less the
-    global router's adjustment.
+    Global route wires run between gcell centres. A wire uses one track on
+    each gcell edge that it crosses, and an edge holds the layer's tracks
+    along it, less the global router's adjustment.
     """
     layers = {name: (direction, pitch, adjustment) for name, direction, pitch, adjustment in shapes["layer"]}
-    boxes = [box for boxes in guides.values() for box in boxes if box[0] in layers]
-    width = min(box[3] - box[1] for box in boxes)
-    height = min(box[4] - box[2] for box in boxes)
-    origin_x = min(box[1] for box in boxes)
-    origin_y = min(box[2] for box in boxes)
-    counts = {}
-    for boxes in guides.values():
-        covered = set()
-        for layer, x0, y0, x1, y1 in boxes:
+    centres_x = sorted({x for wires in segments.values() for _, x0, _, x1, _ in wires for x in (x0, x1)})
+    steps = [b - a for a, b in zip(centres_x, centres_x[1:]) if b > a]
+    size = min(steps)
+    origin = centres_x[0] % size
+    demand = {}
+    for wires in segments.values():
+        edges = set()
+        for layer, x0, y0, x1, y1 in wires:
             if layer not in layers:
                 continue
-            for column in range(round((x0 - origin_x) / width), round((x1 - origin_x) / width)):
-                for row in range(round((y0 - origin_y) / height), round((y1 - origin_y) / height)):
-                    covered.add((layer, column, row))
-        for key in covered:
-            counts[key] = counts.get(key, 0) + 1
+            if y0 == y1:
+                row = (y0 - origin) // size
+                edges.update((layer, column, row) for column in range((x0 - origin) // size, (x1 - origin) // size))
+            else:
+                column = (x0 - origin) // size
+                edges.update((layer, column, row) for row in range((y0 - origin) // size, (y1 - origin) // size))
+        for edge in edges:
+            demand[edge] = demand.get(edge, 0) + 1
     usage = {}
-    for (layer, column, row), count in counts.items():
-        direction, pitch, adjustment = layers[layer]
-        across = height if direction == "horizontal" else width
-        tracks = across / pitch * (1.0 - adjustment)
+    for (layer, column, row), count in demand.items():
+        _, pitch, adjustment = layers[layer]
+        tracks = size / 1000.0 / pitch * (1.0 - adjustment)
         percent = 100.0 * count / tracks
         usage[(column, row)] = max(usage.get((column, row), 0.0), percent)
-    cells = []
-    for (column, row), percent in usage.items():
-        x0 = origin_x + column * width
-        y0 = origin_y + row * height
-        cells.append((x0, y0, x0 + width, y0 + height, percent))
-    return cells
+    width = size / 1000.0
+    return [(origin / 1000.0 + column * width, origin / 1000.0 + row * width - width / 2,
+             origin / 1000.0 + (column + 1) * width, origin / 1000.0 + row * width + width / 2, percent)
+            for (column, row), percent in usage.items()]
 
 
 def new_layout():
@@ -180,13 +179,13 @@ def draw_congestion(shapes, gcells, path, width):
 def main():
     parser = argparse.ArgumentParser(description="Draw the placement by band and the routing congestion.")
     parser.add_argument("cells")
-    parser.add_argument("guides")
+    parser.add_argument("segments")
     parser.add_argument("layout_png")
     parser.add_argument("congestion_png")
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
     shapes = read_cells(args.cells)
-    gcells = gcell_usage(shapes, read_guides(args.guides))
+    gcells = gcell_usage(shapes, read_segments(args.segments))
     draw_layout(shapes, args.layout_png, args.width)
     draw_congestion(shapes, gcells, args.congestion_png, args.width)
     busiest = sorted(gcells, key=lambda cell: cell[4])[-1]

@@ -19,9 +19,9 @@ report_stage $reports/5_groute
 write_db $::env(OUT_DB)
 
 # PICTURES
-# Cell outlines by band, pins, the routing layers and the route guides go to
+# Cell outlines by band, pins, the routing layers and the global route go to
 # text files that draw_maps.py turns into pictures.
-write_guides $reports/5_groute.guide
+write_global_route_segments $reports/5_groute_segments.txt
 set dbu [$block getDbUnitsPerMicron]
 proc microns {box dbu} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
@@ -44,9 +44,10 @@ lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 set tech [ord::get_db_tech]
 for {set level [[$tech findLayer $bottom] getRoutingLevel]} {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
   set layer [$tech findRoutingLayer $level]
-  set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
-  puts $file "layer [$layer getName] [string tolower [$layer getDirection]] [expr {double($pitch) / $dbu}] \
-    $::env(ROUTING_ADJUSTMENT)"
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  set pitch [expr {double([lindex $tracks end] - [lindex $tracks 0]) / ([llength $tracks] - 1) / $dbu}]
+  puts $file "layer [$layer getName] [string tolower [$layer getDirection]] $pitch $::env(ROUTING_ADJUSTMENT)"
 }
 close $file
 

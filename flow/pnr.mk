@@ -60,7 +60,7 @@ $(TILE)/5_groute.odb: $(TILE)/5_groute.stamp
 	status=0; $(call pnr_env,$(TILE)/4_place.odb,$@) $(TILE_ROUTE_SETTINGS) \
 	$(call run_openroad,flow/groute.tcl,$(TILE)/5_groute.log) || status=$$?; \
 	$(KLAYOUT_PYTHON) flow/draw_maps.py $(TILE)/reports/5_groute_cells.txt \
-	  $(TILE)/reports/5_groute.guide $(TILE_PICTURES) && exit $$status
+	  $(TILE)/reports/5_groute_segments.txt $(TILE_PICTURES) && exit $$status
 
 .PHONY: floorplan-tile place-tile groute-tile
 floorplan-tile: $(TILE)/3_floorplan.odb

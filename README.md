@@ -16,6 +16,7 @@ The design is **not signed off**. The RTL, testbench, reference model, constrain
 - Top floorplan, channel widths and pin plan are not yet checked by a run.
 - `make lint` stops on the unused `KNOWN_POSITIONS` parameter of the generated code package.
 - Mutants met both bars at both levels, with survivors that still need better tests: a correction-counter partial-sum bit that no converging vector reaches, reset mutants that act only inside a reset window, a forced message-register enable and a forced output-buffer valid mask.
+- The power virus is specified as data (all messages toggle every iteration), but its power has not yet been compared with random failing words by instance power, and IR is not yet run on the worst case.
 - Gate-level simulation, coverage, equivalence, crossings, timing with a clock tree, routing, GDS, power and IR have not been run.
 - The four-state reset simulation in Icarus cannot read the generated package yet (Icarus does not support unpacked array parameters).
 
