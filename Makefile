@@ -181,8 +181,12 @@ ci-model:
 	  echo "shift check accepted a table with a four-cycle"; false; fi
 	$(PYTHON) model/make_cases.py --check
 
-ci-function-%:
-	signoff run signoff/riesa_$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_$*_function
+# Make applies no pattern rule to a phony target, so each level is written out.
+ci-function-tile:
+	signoff run signoff/riesa_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tile_function
+
+ci-function-top:
+	signoff run signoff/riesa_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-flow: place-tile check-floorplan
 

@@ -31,8 +31,8 @@ set tile_height [um [$tile_master getHeight]]
 set x_step 0.432
 set y_step 0.27
 set margin 1.08
-set west_band [expr {$x_step * floor(12.0 / $x_step)}]
-set channel [expr {$x_step * round(10.0 / $x_step)}]
+set west_band [expr {$x_step * floor(($margin + 12.0) / $x_step) - $margin}]
+set channel [expr {$x_step * round(($tile_width + 10.0) / $x_step) - $tile_width}]
 set south_band [expr {$y_step * floor(12.0 / $y_step)}]
 set north_band $south_band
 set row_gap [expr {$y_step * floor(12.0 / $y_step)}]
@@ -49,8 +49,10 @@ puts [format "Floorplan: tile %.2f x %.2f um, die %.2f x %.2f um" \
   $tile_width $tile_height $die_width $die_height]
 
 # Lane 2j is the south tile of column j and lane 2j+1 the north tile.
+set first [expr {round(($margin + $west_band) / $x_step)}]
+set pitch [expr {round(($tile_width + $channel) / $x_step)}]
 for {set column 0} {$column < 4} {incr column} {
-  set x($column) [expr {$x_step * round(($margin + $west_band + $column * ($tile_width + $channel)) / $x_step)}]
+  set x($column) [expr {$x_step * ($first + $column * $pitch)}]
 }
 set y(0) [expr {$margin + $south_band}]
 set y(1) [expr {$y(0) + $tile_height + $row_gap}]

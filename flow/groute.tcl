@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
   puts $file "cell [expr {$group eq "NULL" ? "other" : [$group getName]}] [microns [$inst getBBox] $dbu]"
 }
 foreach bterm [$block getBTerms] {
-  puts $file "pin [$bterm getName] [microns [$bterm getBBox] $dbu]"
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    puts $file "pin [$bterm getName] [microns [$bterm getBBox] $dbu]"
+  }
 }
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 set tech [ord::get_db_tech]

@@ -14,7 +14,7 @@ run_openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>
 # the placed design, so that the placed tile sits at the utilization target.
 TILE_UTILIZATION ?= 0.54
 TILE_AREA_GROWTH ?= 1.03
-TILE_PLACE_DENSITY ?= 0.70
+TILE_PLACE_DENSITY ?= 0.60
 TILE_TIMING_DRIVEN ?= 0
 TILE_HOLD_MARGIN ?= 0.005
 TILE_SIGNAL_LAYERS ?= M2-M6
@@ -70,7 +70,7 @@ groute-tile: $(TILE)/5_groute.odb
 # TILE ABSTRACT
 # The pins and outline are fixed at the floorplan, so the top can be planned
 # from the tile's floorplan database.
-TILE_ABSTRACT := $(TILE)/riesa_tile.lef
+TILE_ABSTRACT ?= $(TILE)/riesa_tile.lef
 
 $(TILE_ABSTRACT): $(TILE)/3_floorplan.odb flow/abstract_tile.tcl
 	IN_DB=$< OUT_LEF=$@ $(call run_openroad,flow/abstract_tile.tcl,$(TILE)/riesa_tile_lef.log)
