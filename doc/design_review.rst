@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - Engines side by side in west and east halves make every variable's load, decision and correction wires run about 45 um north-south, which with the check wiring takes about 65% of M3 and M5.
      - serious
      - Engines stacked as full-width bands south and north of a central spine with the buffers and control. Correction counting inside each engine, check wiring east-west.
-     - tile global route at placement (run tile-groute-1: no overflow, M3 the busiest layer at 48%); the congestion map is not yet drawn, and zero overflow is required again before detailed routing
+     - tile global route at placement (run tile-groute-2: no overflow, M3 the busiest layer at 53%, congestion map in `runs/`); zero overflow is required again before detailed routing
    * - R3
      - Scaling the kit's drop figures to a tile at about 17 mW and a checkerboard of bumps gives 1.8 to 2.1% at the top against its 1.6% share.
      - serious

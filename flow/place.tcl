@@ -106,6 +106,8 @@ optimize_mirroring
 check_placement -verbose
 
 # SUPPLY PINS
+# Cells added since the floorplan take their supply from its global rules,
+# and then every cell's supply pins must be on a supply net.
 global_connect
 set floating {}
 foreach inst [$block getInsts] {

@@ -1,12 +1,12 @@
 # FLOORPLAN, POWER, PLACEMENT AND GLOBAL ROUTE
 
-PDN_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # Settings shared by every openroad stage of a level
 pnr_env = IN_DB=$(1) OUT_DB=$(2) REPORT_DIR=$(dir $(2))reports PLATFORM_DIR=$(KIT) \
-  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(PDN_DONT_USE)"
+  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(PNR_DONT_USE)"
 run_openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2) | tail -n 12
 
 # TILE SETTINGS
@@ -14,6 +14,8 @@ run_openroad = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>
 # the placed design, so that the placed tile sits at the utilization target.
 TILE_UTILIZATION ?= 0.54
 TILE_AREA_GROWTH ?= 1.03
+# The density sits just above the spine's utilization, the highest of the
+# bands. Timing-driven global placement diverged on the bands (GPL-0307).
 TILE_PLACE_DENSITY ?= 0.60
 TILE_TIMING_DRIVEN ?= 0
 TILE_HOLD_MARGIN ?= 0.005
@@ -33,7 +35,7 @@ TILE_ROUTE_SETTINGS = SDC=$(TILE_SDC) SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) \
 
 # TILE FLOORPLAN
 $(TILE)/3_floorplan.stamp: FORCE $(TILE)/2_scan.odb
-	$(call stamp,flow/floorplan_tile.tcl flow/pdn_tile.tcl $(TILE)/2_scan.odb,$(TILE_FLOORPLAN_SETTINGS) $(TOOL_VERSIONS))
+	$(call stamp,flow/floorplan_tile.tcl flow/pdn_tile.tcl flow/pins.tcl $(TILE)/2_scan.odb,$(TILE_FLOORPLAN_SETTINGS) $(TOOL_VERSIONS))
 
 $(TILE)/3_floorplan.odb: $(TILE)/3_floorplan.stamp
 	$(call pnr_env,$(TILE)/2_scan.odb,$@) $(TILE_FLOORPLAN_SETTINGS) \

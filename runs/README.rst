@@ -86,3 +86,33 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - n/a
      - 6,801
      - Tile placement and global route
+   * - tile-place-2
+     - tile
+     - placement
+     - 70.0
+     - 0
+     - 0.4 (FF), 8.5 (SS)
+     - n/a
+     - n/a
+     - 6,791 (cells), 6,840 with taps
+     - Tile global route, chain order and placement density
+   * - tile-groute-2
+     - tile
+     - global route
+     - 63.1
+     - 0
+     - 0.8 (FF), 9.3 (SS)
+     - 0
+     - n/a
+     - 6,791
+     - Tile global route, chain order and placement density
+   * - top-floorplan-1
+     - top
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,615 (tiles excluded)
+     - Tile global route, chain order and placement density

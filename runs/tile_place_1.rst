@@ -1,7 +1,7 @@
 Tile placement and global route
 ===============================
 
-Run tile-place-1 is `make place-tile THREADS=4` from commit recorded in the README, on the tile floorplan of 113.4 x 113.4 um (core 12,616 um2). Timing is OpenSTA after repair at SS and FF with two corners loaded, 5% derates on cells and nets, 25 ps setup and 8 ps hold uncertainty, ideal clocks and placement parasitics.
+Run tile-place-1 is `make place-tile THREADS=4` with a placement density of 0.70, the setting before runs tile-place-2 and tile-groute-2, on a tile floorplan of 113.4 x 113.4 um (core 12,616 um2). Timing is OpenSTA after repair at SS and FF with two corners loaded, 5% derates on cells and nets, 25 ps setup and 8 ps hold uncertainty, ideal clocks and placement parasitics.
 
 ::
 
@@ -35,8 +35,4 @@ Run tile-groute-1 is `make groute-tile THREADS=4` on that placement. The global 
     hold_wns_slow_ns = 0.0173
     hold_wns_fast_ns = 0.0042
 
-The stage then stopped on `[ERROR GUI-0072] "Routing Congestion" is not populated with data`, because the congestion heat map is read from the GUI's data, which a batch session does not fill. So the stage wrote no `5_groute.odb` and no congestion picture, and `make groute-tile` exits with an error. The figures above come from the reports that the stage wrote before that line. M3 carries the most demand (48%) although the check wiring was planned east to west, so the block columns are not yet spread across the bands as intended.
-
-An earlier route of a working copy of the scripts during development (run tile-groute-d60, placement density 0.62) overflowed 58,028 gcell edges, 46,280 of them on M3 and 11,590 on M5, and lost 59 ps of setup to route wires. Its scripts were changed before they were committed, and we have not isolated which change removed the overflow, so that run decides nothing beyond showing that the vertical layers are the ones at risk.
-
-The placement picture (`tile_place_layout.png`, drawn from `4_place.odb` by the global-route stage's drawing code with the supply pins left out) shows each engine packed into the middle of its band at the placement density of 0.70, with empty margins at the band edges. Detailed routing was not run.
+The stage then stopped on `[ERROR GUI-0072] "Routing Congestion" is not populated with data`, because OpenROAD's heat map is empty in a batch session, so that run wrote no database and no congestion picture. The stage now draws the map from the route's own wires. The overflow of the earlier development run tile-groute-d60 (58,028 gcell edges on M3 and M5) came from a temporary chain order, and the placement density was then lowered to 0.60, as recorded in "Tile global route, chain order and placement density". Detailed routing was not run.

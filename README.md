@@ -2,39 +2,39 @@
 
 Riesa-LDPC is the hard-decision inner LDPC decoder of an 800G optical module DSP. Eight identical tiles (`riesa_tile`) each decode one lane of a quasi-cyclic (576, 482) code by flooding Gallager-B with one bit per edge, one full iteration per cycle, in two iteration engines. The top level (`riesa_top`) holds the lane pipeline registers, per-lane statistics counters and a register port on its own clock. The target is ASAP7 at 1.125 GHz (0.888 ns) at SS, 0.63 V, 100 C, about 228,000 placed cells and no macros.
 
-![Placed tile](runs/tile_place_layout.png)
+![Tile after global route](runs/tile_groute_2_layout.png)
 
-The picture is the tile after placement (run tile-place-1 in `runs/`): engine 0 in the south band, the spine across the middle, engine 1 in the north band.
+The picture is the tile after global route (run tile-groute-2 in `runs/`): the input register along the south edge, engine 0 in the south band, the spine across the middle and engine 1 in the north band.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the tile flow through placement exist, and the tile meets timing at placement and global route with no overflow. The top is synthesized, and its floorplan script exists but has not been accepted. Routing, GDS, power, IR and the whole `signoff run` at both levels are the next stage. Open items are listed in `signoff/pending` and in the section below.
+The design is **not signed off**. The RTL, testbench, reference model, constraints and the tile flow through placement exist, and the tile meets timing at placement and global route with no overflow (its congestion map is `runs/tile_groute_2_congestion.png`). The top is synthesized and floorplanned (501.77 x 266.76 um, eight tiles of 114.48 um in two rows). Routing, GDS, power, IR and the whole `signoff run` at both levels are the next stage. Open items are listed in `signoff/pending` and in the section below.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Clock, core | 1.125 GHz at SS with OCV | 0.888 ns; tile WNS +0.070 ns at SS placed, +0.063 ns with global-route parasitics | tile-place-2, tile-groute-2 |
+| Hold | met at SS and FF | tile hold WNS after global route +0.009 ns (SS), +0.001 ns (FF), before the clock tree | tile-place-2, tile-groute-2 |
+| Throughput | 144 coded bits per cycle per tile | 144 (`FIGURE lane_coded_bits_per_cycle`) | bench `test=workload` |
+| Latency | at most 19 cycles | 18 cycles for every frame | every bench run |
+| Tile cells | about 27,000 | 39,793 placed (39,001 at synthesis) | tile-place-2 |
+| Tile utilization | 54% | 54.2% | tile-place-2 |
+| SLVT share | at most 28% of cells | 12.1% | tile-place-2 |
+| Tile global-route overflow | 0 before detailed routing | 0 (M3 the busiest layer at 53%) | tile-groute-2 |
+| Top channels | at most 12 um | 9.94 um in a row, 11.88 um between rows and for the bands | top-floorplan-1 |
+| Static IR drop | 3% at 1.25 times virus power | not yet run | |
+| Sign-off | SIGNOFF PASS at both levels | not yet run whole | |
+
+Figures come from the runs named in `runs/README.rst`, made with the flow as committed here. The tile cell count is 1.5 times the plan's 27,000: the parity trees alone take about 13,400 two-input XOR cells. ENGINES stays at 2, because three engines would take the tile further from 27,000.
 
 ## Open items
 
-- The global-route stage stops on the congestion heat-map dump (GUI-0072) after routing, so it writes no database or congestion picture yet. M3 carries the most demand, so the block columns are not yet spread across the engine bands as planned.
-- Top floorplan, channel widths and pin plan are not yet checked by a run.
+- M3 carries the most global-route demand in the tile, although the check wiring was planned east to west. Hold at FF is +0.8 ps before the clock tree.
+- The top has no power grid, placement or clock tree yet.
 - `make lint` stops on the unused `KNOWN_POSITIONS` parameter of the generated code package.
 - Mutants met both bars at both levels, with survivors that still need better tests: a correction-counter partial-sum bit that no converging vector reaches, reset mutants that act only inside a reset window, a forced message-register enable and a forced output-buffer valid mask.
 - The power virus is specified as data (all messages toggle every iteration), but its power has not yet been compared with random failing words by instance power, and IR is not yet run on the worst case.
 - Gate-level simulation, coverage, equivalence, crossings, timing with a clock tree, routing, GDS, power and IR have not been run.
 - The four-state reset simulation in Icarus cannot read the generated package yet (Icarus does not support unpacked array parameters).
-
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Clock, core | 1.125 GHz at SS with OCV | 0.888 ns; tile WNS +0.067 ns at SS placed, +0.030 ns with global-route parasitics | tile-place-1 |
-| Hold | met at SS and FF | tile placed hold WNS +0.016 ns (SS), +0.004 ns (FF) | tile-place-1, tile-groute-1 |
-| Throughput | 144 coded bits per cycle per tile | 144 (`FIGURE lane_coded_bits_per_cycle`) | bench `test=workload` |
-| Latency | at most 19 cycles | 18 cycles for every frame | every bench run |
-| Tile cells | about 27,000 | 39,774 placed (39,001 at synthesis) | tile-place-1 |
-| Tile utilization | 54% | 54.2% | tile-place-1 |
-| SLVT share | at most 28% of cells | 12.1% | tile-place-1 |
-| Tile global-route overflow | 0 before detailed routing | 0 (M3 at 48% of its track) | tile-groute-1 |
-| Top channels | at most 12 um | not yet measured | |
-| Static IR drop | 3% at 1.25 times virus power | not yet run | |
-| Sign-off | SIGNOFF PASS at both levels | not yet run whole | |
-
-Figures come from the runs named in `runs/README.rst`, made with the flow as committed here. The tile cell count is 1.5 times the plan's 27,000: the parity trees alone take about 13,400 two-input XOR cells. ENGINES stays at 2, because three engines would take the tile further from 27,000.
 
 ## Layout of the repository
 
