@@ -1,7 +1,7 @@
 Riesa-LDPC design review
 ========================
 
-The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C8 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C8 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,23 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - minor
      - The bullets follow the 114.48 um tile.
      - plan text
+   * - L1
+     - At global route the west band's snapshot request fanned out to 2,352 counter and snapshot registers over 265 um of band, and the band's north to south nets detoured to 116 to 140 fF, with setup at -4.6 ns (run top-route-4).
+     - serious
+     - Each lane's counters and snapshots stand at its tile's north edge (the row gap for the south tiles, the north band for the north tiles) behind a single relay stage. Every lane registers the snapshot request once more, and the snapshots come back over one 32-bit read chain per row, so the register port performs an access six `clk` cycles after it takes the fields.
+     - bench (every run reads snapshots; `test=core_reset` and `test=reset_window` reset across snapshots), four-state run, run top-route-5
+   * - L2
+     - The tap groups of the top's clock named no group for the row gap, which now holds about 1,480 registers, among them the 64 that take `stat_*` from the south tiles and must lie in the tile window.
+     - moderate
+     - The row gap is grouped by column like the south and north bands and fed from the column's branch point. The tap script finds the groups by band, so only the plan's text changed.
+     - run top-route-5 (balance report)
+   * - L3
+     - The unit table listed one read chain stage per lane and no word register, which gives five edges of settling, not six.
+     - minor
+     - The table lists the request register, the word register and the chain stage.
+     - plan text
+   * - L4
+     - The plan put the later acknowledge at about one `reg_clk` period, but 4.4 ns can move `reg_ack` by two `reg_clk` cycles.
+     - minor
+     - The plan says one or two cycles and gives the worst case, 9 `reg_clk` cycles against the 16 that the interface note allows.
+     - plan text, bench (acknowledge bound checked on every access)

@@ -191,12 +191,9 @@ Top units
    * - tiles
      - `g_lane[l].u_tile`
      - `riesa_tile`, one per lane
-   * - statistics relay
-     - `u_stat_relay`
-     - carries each tile's statistics bundle to the counters through equal register stages
-   * - lane counters
-     - `u_lane_counters`
-     - corrected bits, failed frames and iterations per lane, 48-bit saturating, with snapshots
+   * - lane statistics
+     - `g_lane[l].u_statistics`
+     - beside the tile's north edge: one register stage for the tile's statistics bundle, the snapshot request register, the corrected-bits, failed-frames and iterations counters (48-bit, saturating) with their snapshots, the lane's read word register and one stage of the snapshot read chain
    * - register file
      - `u_register_file`
      - the register map on the `clk` side
@@ -226,6 +223,8 @@ Clocks and modes
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. Timing is closed at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 5% derates on cells and nets. `scan_en` is held at 0 by case analysis in `func` and at 1 in `shift`.
 
 The register port crosses by a level handshake. The request level is synchronized into `clk`, the `clk` side captures the held address, write flag and write data and performs the access, and its acknowledge level is synchronized back. Address and data are stable while the handshake is open. The `clk` side captures them at the edge after the synchronizer's second stage rises, which is at least one `clk` period after the first stage could have sampled the request level that was launched with them. So the held signals are bounded by `set_max_delay` of one `clk` period (0.888 ns) with `set_false_path -hold`, and the read data back into `reg_clk` by the same bound, which is far below the two `reg_clk` periods of the acknowledge synchronizer. A bound of one `reg_clk` period (4 ns) would pass timing and still let the `clk` side use the previous address. The crossings carry no clock group.
+
+The `clk` side performs the access six cycles after it captures the fields. The lane snapshots reach the register file through two read chains of 32 bits, one along each tile row, each with one register stage per column. In the cycle after the capture every lane registers its word for the captured address, or 0, and each stage ORs its lane's word into the chain coming from the east, so the word of the east column reaches the register file after five edges and is sampled on the sixth. A write of `CONTROL` bit 0 raises the snapshot request one edge after the access, every lane registers it once more and copies its counters on the following edge, and the register file moves the status bits on that same edge. The register file and the lane statistics take their resets from leaves of the same depth in the reset tree, so neither leaves reset before the other. The five extra cycles delay `reg_ack` by 4.4 ns, which is one or two `reg_clk` cycles depending on the phase (at most 9 cycles from `reg_req` rising in all), well inside the 16 `reg_clk` cycles that the interface note allows. The counters are one register stage from their tile's pins, so a frame reaches them two cycles sooner than through the three-stage relay that fed a west band, and the bench's windows for the counts around a snapshot hold either way.
 
 Resets
 ------
@@ -259,7 +258,7 @@ Top clock tree
 
 The top builds its `clk` tree as a fixed structure and leaves only the local trees to the tree builder. `clk` enters at the middle of the west edge. A trunk of equal buffers runs east along the gap between the tile rows to the middle of the four columns and splits there as an H-tree, so that every column's branch point, where the gap meets the channel west of the column, lies behind the same wire and the same buffers. At each branch point one buffer per tile drives the channel down or up to the tile's clock pin, and one more buffer starts the column's register branch. Trunk and tile buffers are BUFx12f, no more than 125 um apart.
 
-The top's registers are grouped by where they stand: the south and north bands by column, the channels by column and side of the gap, and the west band (counters, register file, bridge and reset control) in slices fed from the first column's branch point. A group longer than 64 um is cut into equal pieces, which gives 24 taps. Each tap is a buffer run from its branch point to the middle of its registers. The tree builder builds only below the taps, below the eight lane input clock gates and on `reg_clk`, which keeps its own tree.
+The top's registers are grouped by where they stand: the south band, the row gap and the north band by column, the channels by column and side of the gap, and the west band (register file, bridge and reset control) in slices fed from the first column's branch point. A group longer than 64 um is cut into equal pieces, which gives 24 taps. Each tap is a buffer run from its branch point to the middle of its registers. The tree builder builds only below the taps, below the eight lane input clock gates and on `reg_clk`, which keeps its own tree.
 
 A top register must be clocked when the tile registers that it meets are, which is the tile pin's arrival plus the tile's own tree. The tree builder ignores `set_clock_latency` on pins, so the delay is built in cells. The flow reads the tile's earliest and latest clock tree path from the tile's Liberty views and aims every top register at the mean tile pin arrival plus the middle of the two (251.7 ps at SS and 155.0 ps at FF with the current views). It delays each tap at its head with BUFx2 until the tap's latest leaf reaches the aim at SS, trims the last three delay buffers by cell, and puts buffers in front of leaves that are still early, such as the free lane input registers beside the gated ones. The figures at FF follow from those at SS and are checked, not tuned.
 
@@ -288,9 +287,9 @@ The skew bar is 5% of the period (44.4 ps) at every corner. The tile's own tree 
      - Port budgets count from the mean arrival, and the sign-off allows each port register 5% of the period from it. Holding all registers of the clock to that spread keeps every one inside.
    * - Top register against the tile registers it meets
      - 44.4 ps flat skew at SS and FF
-     - The window above, for every register whose path reaches a tile pin through logic (lane input and output registers, reset tree, statistics relay and scan chain ends).
+     - The window above, for every register whose path reaches a tile pin through logic (lane input and output registers, reset tree, lane statistics and scan chain ends).
 
-Note that the derates still cost about 10% of the clock path that two registers do not share. Past the column's branch point a lane register and its tile share nothing, about 320 ps at SS on each side, so these paths carry about 32 ps of derate cost beyond the 25 ps setup uncertainty. Paths that meet only at the root, such as the statistics relay into the counters, carry about 50 ps.
+Note that the derates still cost about 10% of the clock path that two registers do not share. Past the column's branch point a lane register and its tile share nothing, about 320 ps at SS on each side, so these paths carry about 32 ps of derate cost beyond the 25 ps setup uncertainty. Paths that meet only at the root, such as the snapshot request from the register file to the lanes, carry about 50 ps.
 
 Results at placement
 ^^^^^^^^^^^^^^^^^^^^
@@ -349,7 +348,9 @@ Most wires in a tile run between the engines and the frame buffers, so the buffe
 Top floorplan
 -------------
 
-The top is a rectangle with the tiles in two rows of four, all in the same orientation. Lane 2j is the south tile of column j and lane 2j + 1 the north tile. The channels are 10 um between tiles in a row and 12 um between the rows. The lane input registers sit in a south band, the lane output registers in a north band, and the counters, register bridge and reset synchronizers in a west band, every band at most 12 um wide. The west band runs the full height of the core and takes the two west corners, because it is the densest band (the counters, their snapshots and the 1,155 nets of the snapshot buses) and the south and north bands fill only 8 to 9% of their corners. Each tile keeps a row-free halo of 1.08 um on its south and north sides and 0.432 um on its east and west sides, where its pins are on M4 and need no more. The scan ports of lanes 0 and 1 face their own tile's west pins, those of lanes 2 to 7 sit either side of the row gap, and the register port lies above them.
+The top is a rectangle with the tiles in two rows of four, all in the same orientation. Lane 2j is the south tile of column j and lane 2j + 1 the north tile. The channels are 10 um between tiles in a row and 12 um between the rows. The lane input registers sit in a south band, the lane output registers in a north band, and the register bridge, register file and reset synchronizers in a west band, every band at most 12 um wide. Each lane's statistics stand at its tile's north edge, where the `stat_*` pins are: those of the south tiles in the row gap, which is a band of its own, and those of the north tiles in the north band. The west band runs the full height of the core and takes the two west corners.
+
+The counters and snapshots stood in the west band until run top-route-4. There the snapshot request fanned out over 265 um of band to 2,352 registers, the 1,155 nets of the snapshot buses ran along the band, and about 620 nets crossed it, so global route detoured the band's north to south nets to 116 to 140 fF and setup read -4.6 ns. Beside their tiles the counters take the 16 bits of their tile's bundle over a few um. Only the snapshot request (one net to eight registers), the 8-bit access address and the two 32-bit read chains run the length of the die, along the row gap and the north band, and each chain stage spans one column (124 um). Each tile keeps a row-free halo of 1.08 um on its south and north sides and 0.432 um on its east and west sides, where its pins are on M4 and need no more. The scan ports of lanes 0 and 1 face their own tile's west pins, those of lanes 2 to 7 sit either side of the row gap, and the register port lies above them.
 
 * Width: west band 12 um, four tiles of 114.48 um and three channels of 10 um give 499.9 um, about 502 um with the core margin.
 * Height: south band 12 um, two tiles of 114.48 um, the 12 um row gap and the north band 12 um give 265.0 um, about 267 um with the core margin.
@@ -379,7 +380,7 @@ Two simpler choices were rejected in the model:
 * One word and its complement in turn toggle the input assembly and the output buffer fully, but each engine then reloads the frame that it already holds, so no engine register changes at a reload, and the lane words toggle 75%.
 * The order y, y, ~y, ~y changes every engine register at a reload, but a reload to the complement leaves every XOR of two messages in the check trees steady. On the netlist it drew 5% less in the engines than words drawn at random (run traffic-3).
 
-Every virus frame reports the same statistics (failed, six iterations, no corrections), because the decisions after the sixth iteration equal the channel word. The virus therefore leaves the statistics relay and the corrected-count buses at the top below their level with failing frames of varied weights, about 0.5 mW of the top's 27 mW without a hot spot (run traffic-3). Random failing frames toggle about half the messages, so they give less power in the engines. The comparison by instance power on the netlist, and the IR run on the worst of these, belong to the power sign-off.
+Every virus frame reports the same statistics (failed, six iterations, no corrections), because the decisions after the sixth iteration equal the channel word. The virus therefore leaves the lane statistics and the corrected-count buses at the top below their level with failing frames of varied weights, about 0.5 mW of the top's 27 mW without a hot spot (run traffic-3). Random failing frames toggle about half the messages, so they give less power in the engines. The comparison by instance power on the netlist, and the IR run on the worst of these, belong to the power sign-off.
 
 Timing budgets
 --------------

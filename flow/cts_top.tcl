@@ -511,8 +511,7 @@ sta::worst_slack_cmd max
 set register_groups {
   "lane input"    {g_lane\[*\].u_lane_input.*}
   "lane output"   {g_lane\[*\].u_lane_output.*}
-  "stat relay"    {u_stat_relay.*}
-  "counters"      {u_lane_counters.*}
+  "statistics"    {g_lane\[*\].u_statistics.*}
   "register file" {u_register_file.*}
   "bridge"        {u_register_bridge.*}
   "reset"         {u_reset_control.*}

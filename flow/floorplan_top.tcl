@@ -79,12 +79,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 0.432 -halo_width_y 1.08
 
 # BANDS
-# Lane input registers fill the south band, lane output registers the north
-# band, and counters, register port and reset synchronizers the west band.
-# The statistics relay stays free, to be placed along the channels, but for
-# its last stage, which feeds the counters' adders and so joins them in the
-# west band. Left free, the placer put that stage midway and its wire to the
-# adders took 500 ps at global route.
+# Lane input registers fill the south band and lane output registers the
+# north band. Each lane's statistics stand at its tile's north edge, where
+# the stat pins are: the south tiles' in the row gap, a band of its own, and
+# the north tiles' in the north band. The register port and the reset
+# synchronizers take the west band.
 proc make_band {block name patterns box} {
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -114,17 +113,14 @@ proc make_band {block name patterns box} {
 set core_top [expr {$margin + $core_height}]
 set core_right [expr {$margin + $core_width}]
 # The west band runs the full height of the core and takes the corners from
-# the south and north bands, which are far from full, because the west band
-# alone would stand at about 78% of its rows.
+# the south and north bands.
 make_band $block south [list {g_lane\[*\].u_lane_input.*}] \
   [list $x(0) $margin $core_right $y(0)]
-make_band $block north [list {g_lane\[*\].u_lane_output.*}] \
+make_band $block gap [list {g_lane\[[0246]\].u_statistics.*}] \
+  [list $x(0) [expr {$y(0) + $tile_height}] $core_right $y(1)]
+make_band $block north [list {g_lane\[*\].u_lane_output.*} {g_lane\[[1357]\].u_statistics.*}] \
   [list $x(0) [expr {$y(1) + $tile_height}] $core_right $core_top]
-set relay_last {}
-foreach field {valid(2) fail(2) corrected(2?) iterations(8) iterations(9) iterations(1?)} {
-  lappend relay_last [string map {( \\[ ) \\]} "u_stat_relay.g_lane(*).${field}_reg"]
-}
-make_band $block west [list u_lane_counters.* u_register_bridge.* u_register_file.* u_reset_control.* {*}$relay_last] \
+make_band $block west [list u_register_bridge.* u_register_file.* u_reset_control.*] \
   [list $margin $margin $x(0) $core_top]
 
 # PINS

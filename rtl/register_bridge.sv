@@ -1,5 +1,7 @@
 // Four-phase register port on reg_clk and its level handshake into clk.
-module register_bridge (
+module register_bridge #(
+  parameter int SETTLE = 6               // clk cycles, at least 2, from taking the fields to performing the access
+) (
   // reg_clk side
   input  logic        reg_clk,
   input  logic        reg_reset,
@@ -37,7 +39,7 @@ module register_bridge (
 
   logic        acknowledge;        // level into reg_clk
   logic        acknowledge_sync;
-  logic        pending;
+  logic [SETTLE-1:0] pending;
   logic        capture;
   logic [31:0] read_hold;
 
@@ -106,14 +108,16 @@ module register_bridge (
     .q   (request_sync)
   );
 
-  assign capture = request_sync & ~pending & ~acknowledge & ~reset;
-  assign access  = pending & ~reset;
+  // The access is performed SETTLE cycles after the fields are taken, once
+  // the read data pipelined from the lanes is that of the new address.
+  assign capture = request_sync & ~(|pending) & ~acknowledge & ~reset;
+  assign access  = pending[SETTLE-1] & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending <= 1'b0;
+      pending <= '0;
     end else begin
-      pending <= capture;
+      pending <= {pending[SETTLE-2:0], capture};
     end
   end
 

@@ -9,8 +9,7 @@ module reset_control #(
   output logic [LANES-1:0] tile_reset,
   output logic [LANES-1:0] input_reset,
   output logic [LANES-1:0] output_reset,
-  output logic [LANES-1:0] relay_reset,
-  output logic [LANES-1:0] counter_reset,
+  output logic [LANES-1:0] statistics_reset,
   output logic             register_reset,
   output logic             reg_reset
 );
@@ -44,12 +43,11 @@ module reset_control #(
 
   // leaves
   always_ff @(posedge clk) begin
-    tile_reset     <= lane_reset;
-    input_reset    <= lane_reset;
-    output_reset   <= lane_reset;
-    relay_reset    <= lane_reset;
-    counter_reset  <= {LANES{west_reset}};
-    register_reset <= west_reset;
+    tile_reset       <= lane_reset;
+    input_reset      <= lane_reset;
+    output_reset     <= lane_reset;
+    statistics_reset <= lane_reset;
+    register_reset   <= west_reset;
   end
 
   // REGISTER PORT RESET

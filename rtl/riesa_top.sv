@@ -35,24 +35,12 @@ module riesa_top (
   logic [LANES-1:0]                  tile_reset;
   logic [LANES-1:0]                  input_reset;
   logic [LANES-1:0]                  output_reset;
-  logic [LANES-1:0]                  relay_reset;
-  logic [LANES-1:0]                  counter_reset;
+  logic [LANES-1:0]                  statistics_reset;
   logic                              register_reset;
   logic                              reg_reset;
 
-  logic [LANES-1:0]                  stat_valid;
-  logic [LANES-1:0]                  stat_fail;
-  logic [LANES-1:0][9:0]             stat_corrected;
-  logic [LANES-1:0][3:0]             stat_iterations;
-  logic [LANES-1:0]                  count_valid;
-  logic [LANES-1:0]                  count_fail;
-  logic [LANES-1:0][9:0]             count_corrected;
-  logic [LANES-1:0][3:0]             count_iterations;
-
   logic                              snapshot;
-  logic [LANES-1:0][COUNT_WIDTH-1:0] corrected_snapshot;
-  logic [LANES-1:0][COUNT_WIDTH-1:0] failed_snapshot;
-  logic [LANES-1:0][COUNT_WIDTH-1:0] iterations_snapshot;
+  logic [LANES+1:0][31:0]            read_chain;   // entry l is lane l's, the last two end the rows
 
   logic                              access;
   logic                              access_write;
@@ -64,17 +52,16 @@ module riesa_top (
   reset_control #(
     .LANES (LANES)
   ) u_reset_control (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .reg_clk        (reg_clk),
-    .reg_rst_n      (reg_rst_n),
-    .tile_reset     (tile_reset),
-    .input_reset    (input_reset),
-    .output_reset   (output_reset),
-    .relay_reset    (relay_reset),
-    .counter_reset  (counter_reset),
-    .register_reset (register_reset),
-    .reg_reset      (reg_reset)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .tile_reset       (tile_reset),
+    .input_reset      (input_reset),
+    .output_reset     (output_reset),
+    .statistics_reset (statistics_reset),
+    .register_reset   (register_reset),
+    .reg_reset        (reg_reset)
   );
 
   // LANES
@@ -86,6 +73,10 @@ module riesa_top (
     logic                    out_sof;
     logic                    out_fail;
     logic [OUTPUT_WIDTH-1:0] out_data;
+    logic                    stat_valid;
+    logic                    stat_fail;
+    logic [9:0]              stat_corrected;
+    logic [3:0]              stat_iterations;
 
     lane_input_register #(
       .WIDTH (INPUT_WIDTH)
@@ -111,10 +102,10 @@ module riesa_top (
       .out_sof         (out_sof),
       .out_fail        (out_fail),
       .out_data        (out_data),
-      .stat_valid      (stat_valid[l]),
-      .stat_fail       (stat_fail[l]),
-      .stat_corrected  (stat_corrected[l]),
-      .stat_iterations (stat_iterations[l]),
+      .stat_valid      (stat_valid),
+      .stat_fail       (stat_fail),
+      .stat_corrected  (stat_corrected),
+      .stat_iterations (stat_iterations),
       .scan_en         (scan_en),
       .scan_in         (scan_in[8*l +: 8]),
       .scan_out        (scan_out[8*l +: 8])
@@ -134,43 +125,34 @@ module riesa_top (
       .out_fail  (lane_out_fail[l]),
       .out_data  (lane_out_data[OUTPUT_WIDTH*l +: OUTPUT_WIDTH])
     );
+
+    // Lane l's read chain continues from lane l + 2, the tile east of it in the same row.
+    lane_statistics #(
+      .WIDTH (COUNT_WIDTH),
+      .ROW   (5'(2 + l))
+    ) u_statistics (
+      .clk             (clk),
+      .reset           (statistics_reset[l]),
+      .snapshot        (snapshot),
+      .stat_valid      (stat_valid),
+      .stat_fail       (stat_fail),
+      .stat_corrected  (stat_corrected),
+      .stat_iterations (stat_iterations),
+      .address         (access_address),
+      .chain_in        (read_chain[l + 2]),
+      .chain_out       (read_chain[l])
+    );
   end
 
-  // STATISTICS
-  stat_relay #(
-    .LANES  (LANES),
-    .STAGES (3)
-  ) u_stat_relay (
-    .clk            (clk),
-    .reset          (relay_reset),
-    .in_valid       (stat_valid),
-    .in_fail        (stat_fail),
-    .in_corrected   (stat_corrected),
-    .in_iterations  (stat_iterations),
-    .out_valid      (count_valid),
-    .out_fail       (count_fail),
-    .out_corrected  (count_corrected),
-    .out_iterations (count_iterations)
-  );
-
-  lane_counters #(
-    .LANES (LANES),
-    .WIDTH (COUNT_WIDTH)
-  ) u_lane_counters (
-    .clk                 (clk),
-    .reset               (counter_reset),
-    .snapshot            (snapshot),
-    .stat_valid          (count_valid),
-    .stat_fail           (count_fail),
-    .stat_corrected      (count_corrected),
-    .stat_iterations     (count_iterations),
-    .corrected_snapshot  (corrected_snapshot),
-    .failed_snapshot     (failed_snapshot),
-    .iterations_snapshot (iterations_snapshot)
-  );
+  assign read_chain[LANES]     = '0;
+  assign read_chain[LANES + 1] = '0;
 
   // REGISTER PORT
-  register_bridge u_register_bridge (
+  // The access waits until the read chain carries the new address's word:
+  // one cycle for the lane word, one per column and one for the sample.
+  register_bridge #(
+    .SETTLE (LANES / 2 + 2)
+  ) u_register_bridge (
     .reg_clk           (reg_clk),
     .reg_reset         (reg_reset),
     .reg_req           (reg_req),
@@ -189,20 +171,17 @@ module riesa_top (
   );
 
   register_file #(
-    .LANES (LANES),
-    .WIDTH (COUNT_WIDTH)
+    .LANES (LANES)
   ) u_register_file (
-    .clk                 (clk),
-    .reset               (register_reset),
-    .access              (access),
-    .write               (access_write),
-    .address             (access_address),
-    .write_data          (access_write_data),
-    .read_data           (read_data),
-    .snapshot            (snapshot),
-    .corrected_snapshot  (corrected_snapshot),
-    .failed_snapshot     (failed_snapshot),
-    .iterations_snapshot (iterations_snapshot)
+    .clk        (clk),
+    .reset      (register_reset),
+    .access     (access),
+    .write      (access_write),
+    .address    (access_address),
+    .write_data (access_write_data),
+    .read_data  (read_data),
+    .snapshot   (snapshot),
+    .lane_read  (read_chain[1:0])
   );
 
   // SCAN
