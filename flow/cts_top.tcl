@@ -11,6 +11,48 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
+# BANDS NEAR TILES
+# A cell that repair or the tree builder leaves over a tile stands in no
+# band, and legalization takes it to the nearest free rows: for the west
+# band's cells those are in the first channel, 115 um away (run
+# top-route-5). Such a cell within reach of a band is moved into it first.
+proc pull_into_bands {block} {
+  set reach [expr {$::env(BAND_REACH) * [$block getDbUnitsPerMicron]}]
+  set tiles {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend tiles [$inst getBBox] }
+  }
+  foreach region [$block getRegions] {
+    lappend boxes {*}[$region getBoundaries]
+  }
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set over 0
+    foreach tile $tiles {
+      if {$x > [$tile xMin] && $x < [$tile xMax] && $y > [$tile yMin] && $y < [$tile yMax]} { set over 1 }
+    }
+    if {!$over} continue
+    set best {}
+    foreach box $boxes {
+      set to_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$cell getDX])}]
+      set to_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$cell getDY])}]
+      set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $to_x $to_y] }
+    }
+    if {$best eq "" || [lindex $best 0] > $reach} continue
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr pulled
+  }
+  puts "Bands: $pulled cells over a tile moved into a band within reach"
+  join_bands $block
+}
+
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -34,7 +76,7 @@ size_crossing_drivers $block
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 hold_crossings $block 0
-join_bands $block
+pull_into_bands $block
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -286,7 +328,7 @@ foreach key [lsort [dict keys $taps]] {
   puts [format "Tap %-24s %4d sinks round (%.1f, %.1f) um" [join $key _] [llength $members] $x $y]
 }
 puts "Clock structure: [llength $structure_buffers] buffers, [dict size $tap_nets] taps"
-join_bands $block
+pull_into_bands $block
 detailed_placement -max_displacement {40 20}
 foreach inst $structure_buffers {
   $inst setPlacementStatus FIRM
@@ -306,7 +348,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets \
   -clk_nets [join [lmap net $tree_nets {$net getName}]]
-join_bands $block
+pull_into_bands $block
 detailed_placement -max_displacement {150 70}
 
 # ARRIVALS
@@ -448,7 +490,7 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   }
   puts "Balance round $round: [dict size $late] taps delayed, $added delay buffers"
   if {![dict size $late]} break
-  join_bands $block
+  pull_into_bands $block
   detailed_placement -max_displacement {150 70}
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -493,13 +535,13 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     }
   }
   if {!$early} break
-  join_bands $block
+  pull_into_bands $block
   detailed_placement -max_displacement {150 70}
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
 puts "Balance: $padded buffers in front of early leaves"
-join_bands $block
+pull_into_bands $block
 detailed_placement -max_displacement {150 70}
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -699,7 +741,7 @@ if {$::env(REPAIR_TIMING)} {
   set_dont_use $::env(DONT_USE)
 }
 hold_crossings $block 0
-join_bands $block
+pull_into_bands $block
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose

@@ -173,7 +173,7 @@ if {$top} {
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {$::env(REPAIR_TIMING)} {
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) {*}[expr {$top ? $::env(SETUP_REPAIR_ARGS) : ""}]
   if {$::env(HOLD_CELLS) ne ""} {
     unset_dont_use $::env(HOLD_CELLS)
   }

@@ -77,21 +77,34 @@ if {$overflow > 0} {
   write_db [file rootname $::env(OUT_DB)]_failed.odb
   error "global route leaves $overflow overflow"
 }
-set slack [sta::time_sta_ui [sta::worst_slack -corner slow -max]]
+set slack [sta::worst_slack -corner slow -max]
 if {$slack < $::env(ROUTE_SLACK_FLOOR)} {
   write_db [file rootname $::env(OUT_DB)]_failed.odb
   error "setup slack $slack at global route is below the floor of $::env(ROUTE_SLACK_FLOOR)"
 }
 
 # CROSSINGS
-# No net across a tile may hold a buffer or delay cell.
+# No cell of a net across a tile may stand between the bands, which would
+# make it a repeater. The output registers' fanout buffers in the north band
+# and the input registers' in the south band are loads at the ends.
 if {$top} {
+  set rows_bottom {}
+  set rows_top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend rows_bottom [[$inst getBBox] yMin]
+      lappend rows_top [[$inst getBBox] yMax]
+    }
+  }
+  set rows_bottom [tcl::mathfunc::min {*}$rows_bottom]
+  set rows_top [tcl::mathfunc::max {*}$rows_top]
   set repeated {}
   foreach net [crossing_nets $block] {
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|HB)} [$master getName]]} {
-        lappend repeated "[$net getName] ([$master getName])"
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$box yMax] > $rows_bottom && [$box yMin] < $rows_top} {
+        lappend repeated "[$net getName] ([[$inst getMaster] getName] at [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}] um)"
         break
       }
     }

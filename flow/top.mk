@@ -48,6 +48,8 @@ TOP_ROUTE_SLACK_FLOOR ?= -50
 # Repeaters that repair puts above a tile move to the nearest rows, up to
 # half a tile across or up.
 TOP_MAX_DISPLACEMENT ?= 150 70
+# A tree or repair cell over a tile within this many um of a band joins it.
+TOP_BAND_REACH ?= 20
 TOP_BUMP_PITCH := 45
 TOP_BUMP_PAD := 20
 TOP_SDC := constraints/riesa_top/func.sdc
@@ -86,7 +88,7 @@ TOP_CTS_SETTINGS = SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYER
   CTS_BALANCE_TOLERANCE=$(TOP_CTS_BALANCE_TOLERANCE) CTS_BALANCE_ROUNDS=$(TOP_CTS_BALANCE_ROUNDS) \
   HOLD_CELLS="$(TILE_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   CAP_MARGIN=$(TOP_CAP_MARGIN) MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)" \
-  REPEATER_STEP=$(TOP_REPEATER_STEP) REPEATER_BUFFER=$(TOP_REPEATER_BUFFER) \
+  REPEATER_STEP=$(TOP_REPEATER_STEP) REPEATER_BUFFER=$(TOP_REPEATER_BUFFER) BAND_REACH=$(TOP_BAND_REACH) \
   TILE_EARLY_DERATE=$(TOP_TILE_EARLY_DERATE)
 TOP_ROUTE_SETTINGS = LEVEL=top SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) \
@@ -94,6 +96,15 @@ TOP_ROUTE_SETTINGS = LEVEL=top SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
   HOLD_CELLS="$(TILE_HOLD_CELLS)" SLEW_MARGIN=$(TOP_SLEW_MARGIN) CAP_MARGIN=$(TOP_CAP_MARGIN) \
   MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)" ROUTE_SLACK_FLOOR=$(TOP_ROUTE_SLACK_FLOOR) \
   DETAILED_ROUTE_ITERATIONS=$(TOP_DETAILED_ROUTE_ITERATIONS) SETUP_REPAIR_ARGS="-skip_pin_swap -skip_gate_cloning"
+# The ECO repairs what detailed route leaves, on the extracted database, with
+# the tile's smaller margins.
+TOP_ECO_MARGIN ?= 5
+TOP_ECO_SETTINGS = LEVEL=top SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
+  SETUP_MARGIN=$(TOP_ECO_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_CELLS="$(TILE_HOLD_CELLS)" \
+  SLEW_MARGIN=$(TOP_ECO_MARGIN) CAP_MARGIN=$(TOP_ECO_MARGIN) MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)" \
+  DETAILED_ROUTE_ITERATIONS=$(TOP_DETAILED_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
+  SETUP_REPAIR_ARGS="-skip_pin_swap -skip_gate_cloning"
 TOP_FINISH_SETTINGS = SDC=$(TOP_SDC) FILL_CELLS="$(TOP_FILL_CELLS)" RCX_RULES=$(KIT)/rcx_patterns.rules \
   SPEF_PREFIX=$(TOP)/riesa_top SPEF_CORNERS="SS FF TT"
 
@@ -145,12 +156,21 @@ $(TOP)/6_route.odb: $(TOP)/6_route.stamp
 	$(call top_env,$(TOP)/5_cts.odb,$@) $(TOP_ROUTE_SETTINGS) \
 	$(call top_openroad,flow/route.tcl,$(TOP)/6_route.log)
 
+# TOP ECO
+$(TOP)/7_eco.stamp: FORCE $(TOP)/6_route.odb $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
+	$(call stamp,flow/eco.tcl flow/pnr_load.tcl flow/pnr_reports.tcl flow/bands.tcl flow/tree_sdc.tcl flow/names.tcl \
+	  flow/top_timing.tcl $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) $(TOP)/6_route.odb,$(TOP_ECO_SETTINGS) $(TOOL_VERSIONS))
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.stamp
+	$(call top_env,$(TOP)/6_route.odb,$@) $(TOP_ECO_SETTINGS) \
+	$(call top_openroad,flow/eco.tcl,$(TOP)/7_eco.log)
+
 # TOP FINISH
 # The tile's finishing script serves the top: fill, supply pins, database,
 # DEF, netlists and parasitics. A route that the route stage refused is kept
 # as 6_route_failed.odb, and can be finished for sign-off's list of misses
 # with TOP_ROUTED=$(TOP)/6_route_failed.odb.
-TOP_ROUTED ?= $(TOP)/6_route.odb
+TOP_ROUTED ?= $(TOP)/7_eco.odb
 
 $(TOP)/final.stamp: FORCE $(TOP_ROUTED) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 	$(call stamp,flow/finish.tcl flow/pnr_load.tcl flow/pnr_reports.tcl flow/clock_report.tcl \
@@ -187,12 +207,13 @@ $(TOP)/final.gds: $(TOP)/final_gds.stamp
 	! (grep -E '^\[ERROR\]|[Ww]arning' $(TOP)/final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU')
 	$(if $(TOP_GDS_ALLOW_EMPTY),,grep -q 'All LEF cells have matching GDS/OAS cells' $(TOP)/final_gds.log)
 
-.PHONY: floorplan-top pdn-top place-top cts-top route-top final-top
+.PHONY: floorplan-top pdn-top place-top cts-top route-top eco-top final-top
 floorplan-top: $(TOP)/3_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
+eco-top: $(TOP)/7_eco.odb
 final-top: $(TOP)/final.odb $(TOP)/final.gds
 
 # TOP FLOORPLAN CHECK
