@@ -219,20 +219,28 @@ ci-early-top: synth-top
 	signoff run signoff/riesa_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS and the hand-off views, the whole
-# signoff run at each level (the tile first, since the top's levels check
-# reads the tile's run), then the project's own checks, each with its bad
-# input. Run it with -k, so that one failing check leaves the others to run.
-.PHONY: signoff signoff-tile signoff-top handoff
-signoff: signoff-tile signoff-top own-checks own-checks-fails four-state four-state-fails \
-  ir-tile ir-top flat-timing
+# Three phases, each run with -k: both levels from a clean checkout to GDS
+# and the hand-off views, with the tile's signoff run beside the top's flow;
+# then the top's signoff run, whose levels check reads the tile's run; then
+# the project's own checks, each with its bad input, which read the final
+# views and both runs' power and reports. A failing phase does not stop the
+# next one, and the target fails at the end if any phase failed.
+.PHONY: signoff signoff-tile signoff-top signoff-checks handoff
+signoff:
+	status=0; \
+	$(MAKE) -k signoff-tile views || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: own-checks own-checks-fails four-state four-state-fails ir-tile ir-top flat-timing
 
 handoff: views-tile final-top
 
 signoff-tile: views-tile
 	signoff run signoff/riesa_tile.toml --out $(SIGNOFF_OUT)/riesa_tile
 
-signoff-top: signoff-tile final-top
+signoff-top: final-top
 	signoff run signoff/riesa_top.toml --out $(SIGNOFF_OUT)/riesa_top
 
 # HAND-OFF VIEWS
