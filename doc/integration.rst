@@ -8,7 +8,7 @@ A figure names the run that made it, as listed in the run table. The block is be
 Outline and placement
 ---------------------
 
-The block is a rectangle in orientation R0 with its origin at the south-west corner. The tiles stand in two rows of four. Lane 2j is the south tile of column j and lane 2j + 1 the north tile. The channels are 9.94 um wide between the tiles of a row and 12.00 um between the rows. The lane input registers fill a south band, the lane output registers a north band, and the counters, register port and reset synchronizers a west band.
+The block is a rectangle in orientation R0 with its origin at the south-west corner. The tiles stand in two rows of four. Lane 2j is the south tile of column j and lane 2j + 1 the north tile. The channels are 9.94 um wide between the tiles of a row and 12.00 um between the rows. The lane input registers fill a south band and the lane output registers a north band. Each lane's counters and snapshot stand beside its tile, in the row gap for the south tiles and in the north band for the north tiles, and the register port and reset synchronizers fill a west band.
 
 .. list-table:: Tile origins (um)
    :header-rows: 1
@@ -87,7 +87,7 @@ Lanes and register port
 
 Lane l uses `lane_in_data[144l + 143 : 144l]` and `lane_out_data[120l + 119 : 120l]`, and bit l of each one-bit-per-lane port. A frame is four words on consecutive cycles and there is no backpressure. Every frame leaves exactly 18 cycles after it enters, and the outer decoder should use `lane_out_fail` to mark the frame's 480 information bits as uncorrected.
 
-The host drives the register port with the four-phase handshake on `reg_clk`. It takes a snapshot, reads the counters and reads `STATUS` last.
+The host drives the register port with the four-phase handshake on `reg_clk`. It takes a snapshot, reads the counters and reads `STATUS` last. An access takes at most 9 `reg_clk` cycles from `reg_req` rising to `reg_ack` at 1 at the full clock rates, including the six `clk` cycles in which the lane snapshots reach the register file along the tile rows, and the interface note allows 16. The host needs no wait between accesses beyond the handshake itself.
 
 Port timing
 -----------

@@ -426,3 +426,33 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - n/a
      - virus 489.8 mW for the die
      - see runs/power_traffic_3.rst
+   * - top-route-5 (first attempt)
+     - top
+     - global route
+     - not kept
+     - not kept
+     - -213 (FF)
+     - 0
+     - n/a
+     - n/a
+     - Top with the lane statistics beside the tiles
+   * - top-route-5
+     - top
+     - clock tree
+     - 5.4
+     - not kept
+     - 8.4 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - Top with the lane statistics beside the tiles
+   * - top-route-5
+     - top
+     - detailed route, ended at iteration 1
+     - -3.0 (global route)
+     - not kept
+     - 8.8 (FF, global route)
+     - 0
+     - 10,132 router markers at 30% of iteration 1
+     - n/a
+     - Top with the lane statistics beside the tiles
