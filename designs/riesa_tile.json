@@ -32,9 +32,8 @@
    "rtl/reset_control.sv",
    "rtl/lane_input_register.sv",
    "rtl/lane_output_register.sv",
-   "rtl/stat_relay.sv",
    "rtl/statistic_counter.sv",
-   "rtl/lane_counters.sv",
+   "rtl/lane_statistics.sv",
    "rtl/register_bridge.sv",
    "rtl/register_file.sv",
    "rtl/riesa_top.sv",
