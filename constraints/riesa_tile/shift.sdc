@@ -23,6 +23,11 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The lane outputs of a south tile cross the north tile on M7 to the north
+# band, about 130 um beside other crossings, which extraction gives as 2.8 kohm
+# and 60 fF (run release-1). Every tile is sized for that load.
+set_load 60 [get_ports {out_valid out_sof out_fail out_data[*]}]
+
 # PORT BUDGETS
 # half the shift period on every port
 source /opt/signoff/sdc.tcl
