@@ -1,7 +1,7 @@
 Riesa-LDPC design review
 ========================
 
-The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C8 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C9 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - Scaling the kit's drop figures to a tile at about 17 mW and a checkerboard of bumps gives 1.8 to 2.1% at the top against its 1.6% share.
      - serious
      - Power estimate raised to 15 to 20 mW per tile. M8 and M9 form a wide power-only mesh fed over each whole pad. The split stays 0.8% and 1.6% until both levels are measured, with the sum held at 2.4%.
-     - IR maps per rail at both levels (run ir-1): the tile meets its 0.8% with 0.42% and 0.45%, and the placed top misses its 1.6% share at a virus power 2.3 to 3 times the estimate, so the finding stands open
+     - IR maps per rail at both levels (runs ir-1 to ir-4, release-1): the tile meets its 0.6% with 0.442% and 0.462%, and the routed top reads 1.895% on VDD against its 1.8% share in the south band (run release-1), so the finding stands open
    * - R4
      - Frame A takes engine 0, a partial frame is aborted by an early start that begins frame B. If the rotation advanced at the start of a frame, B would load engine 0 over A before A leaves.
      - moderate
@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - The top's detailed route left 5,201 markers, 92% of them in the west band, packed to 82% of its rows with about 620 nets crossing it and the M7 pair's via stacks in its middle.
      - serious
      - The west band takes the full core height and the west corners, the tiles' east and west halos shrink to 0.432 um, and the band keeps only its middle M7 pair and one at the core edge.
-     - runs top-route-3 and top-route-4 (router markers by place and type)
+     - runs top-route-3 and top-route-4 (router markers by place and type), run release-1 (the top routed with no violation)
    * - C4
      - The virus pattern left the lane path nearly still, so random and failing words drew up to 78% more there and the top's worst IR cell moved under them.
      - moderate
@@ -127,6 +127,11 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - moderate
      - The lane inputs are padded with delay cells, and the plan's timing budgets say so.
      - run top-cts-1 (hold buffers by endpoint), sign-off `slack` at the top
+   * - C9
+     - A south tile drives its lane outputs across the north tile on M7 with no repeater. Extraction gives each crossing 2.8 kohm and 60 fF, mostly coupling to the neighbouring crossings, while the tile's constraints loaded its outputs with 5 fF. The tile's drivers then give slews up to 718 ps at the north band at SS, and 620 slew misses remain after the ECO, which may not touch a crossing.
+     - serious
+     - The tile's constraints load the lane outputs with the crossing's 60 fF, so every tile sizes its output drivers for the south row. The plan gives the crossing's figures.
+     - run release-1 (the miss), run tile-route-4 and the next top route (the fix), sign-off `electrical` at the top
    * - K1
      - Any channel word y with syndrome all ones keeps every message and decision toggling. Sending y = (a, ~a, a, ~a) and ~y alternately toggles the lane words about 75% and every message register at each reload, against 50% and about half with random codewords, so the virus is not the worst of its own family.
      - moderate

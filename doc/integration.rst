@@ -3,7 +3,7 @@ Riesa-LDPC integration notes
 
 Riesa-LDPC is delivered as the hard block `riesa_top`, 501.77 x 266.76 um, with its eight tiles (`riesa_tile`, 114.48 um square) placed inside it. The block routes its signals on M1 to M7 and uses M8 and M9 for power only. Its supply comes from flip-chip bumps directly above it, and every signal pin lies on the die edge. This note gives what the chip needs to place the block, connect it, clock it, reset it, test it and feed it. The ports, registers and the behaviour of every signal are in the Riesa-LDPC interface note, and the derivation of the budgets is in the Riesa-LDPC plan.
 
-A figure names the run that made it, as listed in the run table. The block is being built again for its release, and a figure marked "to refresh" comes from the previous pass (runs tile-route-2, top-route-2, signoff-1, ir-1 and ir-2). Such a figure is replaced from the release run. Sizes, pin order, budgets and chain structure are set by the scripts and constraints and do not change with the rebuild.
+A figure names the run that made it, as listed in the run table. Figures of run release-1 come from the first build of both levels from a clean checkout, which is not signed off, and a figure still marked "to refresh" comes from the first pass (runs tile-route-2, top-route-2, signoff-1, ir-1 and ir-2). Sizes, pin order, budgets and chain structure are set by the scripts and constraints and do not change with the rebuild.
 
 Outline and placement
 ---------------------
@@ -156,32 +156,32 @@ Each clock enters at one pin on the west edge and drives a tree of LVT buffers (
      - FF
      - Run
    * - `clk`, mean arrival at the port registers
-     - 717.8 ps
-     - 557.8 ps
-     - 467.9 ps
-     - signoff-1 (top-route-2), to refresh
+     - 491.7 ps
+     - not measured
+     - not measured
+     - release-1 (sign-off)
    * - `clk`, farthest port register from the mean
-     - 120.0 ps
-     - 104.7 ps
-     - 96.2 ps
-     - signoff-1 (top-route-2), to refresh
+     - 31.9 ps
+     - not measured
+     - not measured
+     - release-1 (sign-off)
    * - `clk`, arrival at the tile clock pins
-     - 430 to 460 ps
-     - 
-     - 
-     - top-route-2, to refresh
+     - 274.3 to 292.4 ps
+     - not measured
+     - 207.5 to 225.0 ps
+     - release-1 (`make check-clock-top`)
    * - `clk`, inside a tile (the view's min and max clock tree path)
-     - 231.4 to 272.1 ps
-     - 
-     - 140.4 to 169.5 ps
-     - tile-route-2, to refresh
+     - 202.7 to 243.6 ps
+     - not measured
+     - 136.9 to 164.1 ps
+     - release-1
    * - `reg_clk`, mean arrival at the port registers
-     - 74.2 ps
-     - 55.2 ps
-     - 44.1 ps
-     - signoff-1 (top-route-2), to refresh
+     - 67.6 ps
+     - not measured
+     - 40.4 ps
+     - release-1 (`make check-clock-top`)
 
-The sign-off allows each port register 5% of the period (44.4 ps for `clk`) from the mean. The previous pass missed that on 1,029 of 2,161 port registers, because its tree reached the tiles too late to balance them, and the release must meet it.
+The sign-off allows each port register 5% of the period (44.4 ps for `clk`) from the mean, and run release-1 meets it with 31.9 ps.
 
 Resets
 ------
@@ -219,18 +219,18 @@ Every register is on a scan chain, and the block has 72 chains with their own `s
    * - 8t + c (t = 0 to 7, c = 0 to 7), chain c of the tile of lane t
      - tile registers, 7,399 in each tile
      - `clk`
-     - 925, and 924 for chain 8t + 5
-     - tile-route-2, to refresh
+     - 925, and 924 for chain 8t + 7
+     - release-1
    * - 64 to 70
-     - the top's `clk` registers, 5,053 in all
+     - the top's `clk` registers, 5,315 in all
      - `clk`
-     - 721 to 723
-     - top-route-2, to refresh
+     - 759 to 760
+     - release-1
    * - 71
      - the register port's registers
      - `reg_clk`
      - 81
-     - top-route-2, to refresh
+     - release-1
 
 Chain 71 holds every `reg_clk` register, so no chain crosses between the clocks and none needs a lockup latch. Every scan cell (SDFH) inverts, so a chain of odd length presents its data inverted at `scan_out`. The chain file of each level (`scan_chains.txt` in the hand-off set) lists every register in shift order with the chain's length and polarity.
 
@@ -347,27 +347,27 @@ The power is that of the sign-off's power check at TT (0.7 V) on the testbench's
      - Current a rail
      - Run
    * - one tile at the virus
-     - 45.3 mW (8.4 mW of it in the clock tree, run ir-1)
-     - 64.7 mA
-     - signoff-1 (tile-route-2), to refresh
+     - 51.57 mW (10.0 mW of it in the clock tree)
+     - 73.7 mA
+     - release-1
    * - the top's own cells at the virus
-     - 18.2 mW
-     - 26.0 mA
-     - signoff-1 (top-route-2), to refresh
+     - 25.8 mW
+     - 36.9 mA
+     - release-1
    * - the block at the virus
-     - 380.7 mW
-     - 544 mA, 16.5 mA a bump
-     - signoff-1 (top-route-2), to refresh
+     - 438.3 mW
+     - 626 mA, 19.0 mA a bump
+     - release-1
    * - the block at 1.25 times the virus
-     - 475.9 mW
-     - 680 mA
-     - ir-2, to refresh
+     - 547.9 mW
+     - 783 mA
+     - release-1
    * - the block in typical traffic
      - not measured
      - 
      - 
 
-The virus draws 2.3 to 3 times the plan's first estimate of 15 to 20 mW a tile, and the package plan should take the measured figure. Typical traffic (frames that converge after a few iterations, so that the engines stop early and their clock gates close) draws less than the virus, but no power run has been made on it, so the virus figure is the only bound we can give.
+The virus draws about 3 times the plan's first estimate of 15 to 20 mW a tile, and the package plan should take the measured figure. Typical traffic (frames that converge after a few iterations, so that the engines stop early and their clock gates close) draws less than the virus, but no power run has been made on it, so the virus figure is the only bound we can give.
 
 IR drop
 -------
@@ -384,21 +384,21 @@ The limit is 3% of the supply per rail at 1.25 times the virus power, from the b
      - Run
    * - tile
      - 0.6%
-     - 0.418% VDD, 0.451% VSS
+     - 0.442% VDD, 0.462% VSS
      - from the tile's M6 pins to its cells
-     - ir-1 and signoff-1 (tile-route-2), to refresh
+     - release-1
    * - top
      - 1.8%
-     - 2.24% VDD, 2.18% VSS
+     - 1.895% VDD (sign-off), 1.834% VSS (own map)
      - from the bumps to the tile pins and the top's cells
-     - signoff-1 (top-route-2), to refresh
+     - release-1
    * - the block, at 1.25 times the virus power
      - 3%
-     - 2.77% at the worst cell, the top's and its tile's drop together
+     - 2.599% at the worst cell (VSS), the top's and its tile's drop together
      - from the bumps to every cell
-     - ir-2, to refresh
+     - release-1
 
-The block as a whole met the 3% limit on the previous pass, but the top was over its share, with two thirds of its drop in the M8 and M9 mesh between the bumps (run ir-1). The release must bring the top within 1.8%.
+The block as a whole meets the 3% limit, but the top is over its share in the south band, where the lowest bump row leaves the north lanes' input logic 45 um from the nearest bump of each rail (run release-1). The sign-off's drop and our own map differ by a few hundredths of a point, since they are separate analyses of the same database.
 
 Hand-off views
 --------------

@@ -357,7 +357,7 @@ The counters and snapshots stood in the west band until run top-route-4. There t
 
 With the frozen tile and every band and channel at its 12 um maximum, the die is at most 12 + 4 x 114.72 + 3 x 12 + 2.16 = 509.0 um wide and 12 + 2 x 114.72 + 12 + 12 + 2.16 = 267.6 um high, taking the tile at its 13,160 um2 goal (114.72 um). That gives the top's goal of 136,200 um2. The built die is 501.77 x 266.76 um (133,852 um2), with 9.94 um channels between the tiles of a row and a 12.00 um row gap.
 
-Lane input pins lie on the south edge under their column and output pins on the north edge above it. North-row inputs and south-row outputs cross the other tile on M7, which runs vertically, without repeaters. A 120 um M7 wire adds about 20 ps of RC, so each crossing fits in one cycle. The top routes to M7, and M8 and M9 carry only power.
+Lane input pins lie on the south edge under their column and output pins on the north edge above it. North-row inputs and south-row outputs cross the other tile on M7, which runs vertically, without repeaters. Extraction of the routed top gives a crossing about 2.8 kohm and 60 fF, most of it coupling to the neighbouring crossings (run release-1), so its wire alone adds about 85 ps and its slew depends on the driver. A crossing still fits in one cycle. The top's lane input registers drive the north-row inputs with their x4 flavour. The tile drives its own lane outputs, so the tile's constraints load `out_valid`, `out_sof`, `out_fail` and `out_data` with the crossing's 60 fF, and every tile is sized for the south row. With the first estimate of 5 fF the tiles' drivers gave slews up to 718 ps at the north band at SS (run release-1). The top routes to M7, and M8 and M9 carry only power.
 
 Power and IR drop
 -----------------
@@ -387,7 +387,7 @@ Timing budgets
 
 The iteration loop closes in one cycle. It runs from a message register through the variable's majority, a wire to the check, a five-level XOR tree and the exclusion XOR, a wire back, the load multiplexer and the scan register's setup. At SS we estimate 600 to 650 ps of the 888 ps, two wire hops of up to 50 um being about 90 ps each. The decision and syndrome path has the same shape. The stop path is the OR of 96 syndrome bits to a few clock-gate enables in one cycle.
 
-The tile registers every input at its edge and drives every output from a register. Its budget at each pin is 40% of the period inside the tile and 60% outside, so its input and output delays are 532.8 ps in `func` and half the period in `shift`, with the top's driver and load. Lane input ports have 400 ps of input delay, lane outputs 355 ps of output delay and the register port half its 4 ns period.
+The tile registers every input at its edge and drives every output from a register. Its budget at each pin is 40% of the period inside the tile and 60% outside, so its input and output delays are 532.8 ps in `func` and half the period in `shift`, with the top's driver (BUFx4) and load (5 fF, and 60 fF on the lane outputs, which may cross the other tile). Lane input ports have 400 ps of input delay, lane outputs 355 ps of output delay and the register port half its 4 ns period.
 
 Every port delay counts from the mean clock arrival at the registers that the port meets. The clock's insertion delay is therefore outside every port budget. The minimum input delay of 0 still needs hold padding at the lane inputs, because the 5% derates part the early arrival at the reference register from the late arrival at the capturing register by about 10% of the 500 ps clock path that they do not share, and the hold uncertainty adds 8 ps. The top pads every lane input with delay cells, about 50 to 76 ps at SS (run top-cts-1), which the 400 ps input delay leaves room for. Without that convention a lane output would have to carry the clock trunk from the west pin to the east tiles (about 420 um), a tile-depth tree, clock-to-output and the output buffer inside 508 ps, and every lane input would need hold padding of the same 400 ps. The integration note states what the chip must provide instead. The top balances its lane registers against the tiles' internal clock latency, which the tile's timing model gives, and flat timing checks it.
 

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--outline", action="store_true",
+                        help="the top's own M2 to M5 wiring alone, so the tiles stand out blank between the bands and channels")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -32,7 +34,8 @@ def main():
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell_name = top.name
-    for name, number, colour, filled in LAYERS:
+    layers = [layer for layer in LAYERS if layer[0] in ("M2", "M3", "M4", "M5")] if args.outline else LAYERS
+    for name, number, colour, filled in layers:
         properties = lay.LayerPropertiesNode()
         properties.name = name
         properties.source = f"{number}/0@1"
@@ -40,10 +43,15 @@ def main():
         properties.frame_color = colour
         properties.dither_pattern = 0 if filled else 1
         view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
+    if args.outline:
+        view.set_config("cell-box-visible", "false")
+        view.min_hier_levels = 0
+        view.max_hier_levels = 1
+    else:
+        view.max_hier()
     view.zoom_box(box)
     view.save_image(args.png, args.width, height)
-    print(f"{args.png}: {box.width():.2f} x {box.height():.2f} um, layers {' '.join(name for name, *_ in LAYERS)}")
+    print(f"{args.png}: {box.width():.2f} x {box.height():.2f} um, layers {' '.join(name for name, *_ in layers)}")
 
 
 if __name__ == "__main__":

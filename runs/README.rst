@@ -456,3 +456,33 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 10,132 router markers at 30% of iteration 1
      - n/a
      - Top with the lane statistics beside the tiles
+   * - release-1
+     - tile
+     - sign-off, SIGNOFF PASS
+     - 38.6
+     - 0
+     - 1.2 (FF)
+     - 0
+     - 0
+     - 7,437
+     - Release run 1
+   * - release-1
+     - top
+     - sign-off, slack, electrical and ir open
+     - -3.4
+     - -3.4
+     - 9.5 (FF)
+     - 0
+     - 0
+     - 3,914 (tiles excluded)
+     - Release run 1
+   * - tile-route-4
+     - tile
+     - detailed route, ended with the session
+     - 12.9 (global route)
+     - 0
+     - 8.5 (FF, global route)
+     - 0
+     - 1,106 router markers after iteration 2
+     - n/a
+     - Release run 1 (the fix of the crossing slew)

@@ -1,0 +1,117 @@
+Hot spots cleared
+=================
+
+This record lists every IR hot spot cleared during closure, at both levels, with the drop per rail before and after at the same instance, the change that cleared it, and the setup and hold of the level after the change. Drops are at 1.25 times the virus power, from the top's map alone (bumps to the top's cells and the tiles' pins) or the tile's map alone (M6 pins to the cells). The limit at 1.25 times is 15.75 mV (2.25%) for the top and 5.25 mV (0.75%) for the tile, on a 0.7 V supply.
+
+Tile
+----
+
+No tile hot spot needed clearing. Every tile hot spot sits at a large clock buffer inside an engine band, and the worst reads 3.87 mV (VDD) and 4.05 mV (VSS) in run ir-4, inside the 5.25 mV share. The M5 and M6 straps over the engines stay at the stock 5.4 um pitch, so the engines keep every M5 and M6 track that the check wiring uses.
+
+Top
+---
+
+The top's grid was rebuilt in run ir-3 from the map of run ir-2. The changes were made together and measured step by step (run ir-3, section Steps):
+
+* M8 and M9 straps widened from 1.6 to 1.8 um, with full V8 arrays (16 x 16 cuts) at each crossing.
+* Two more M7 pairs in each channel, 2.56 um either side of the middle pair, and one pair at the west core edge.
+* One VDD and one VSS M7 strap beside the pair on each tile's centre line.
+* M7 pairs over the tiles at 6.912 um instead of 10.368 um (18 pairs to a tile column).
+
+.. list-table:: Top hot spots, drop at 1.25 times the virus power (mV)
+   :header-rows: 1
+
+   * - Hot spot
+     - Instance
+     - VDD before
+     - VDD after
+     - VSS before
+     - VSS after
+   * - Channel, north tiles of columns 1 and 2
+     - `clkbuf_leaf_0_clk`
+     - 19.36
+     - 8.18
+     - 6.35
+     - 2.23
+   * - Channel, north tiles of columns 0 and 1
+     - `delaybuf_4_clk`
+     - 4.34
+     - 2.08
+     - 19.21
+     - 8.78
+   * - South band under column 0
+     - `clkbuf_leaf_3_clk`
+     - 17.37
+     - 13.00
+     - 13.97
+     - 7.65
+   * - West band
+     - a failed-frames counter register of lane 5
+     - 14.58
+     - 4.14
+     - 11.17
+     - 2.94
+   * - Tile pins, column 2
+     - `g_lane[4].u_tile`, `g_lane[5].u_tile`
+     - 15.69, 15.57
+     - 11.89, 11.86
+     - 15.33, 15.44
+     - 11.93, 12.28
+
+The figures before and after were taken on the same routed top (run top-route-2) with its grid stripped and built again, so they show the grid's effect alone. The whole top then read 1.486% (VDD) and 1.403% (VSS) at the virus power against its 1.8% share.
+
+Setup and hold after the change
+-------------------------------
+
+The new grid takes M7 tracks over the tiles and the channels' rows, so the top's timing after it comes from the first tops built with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - top-route-4
+     - clock tree, placement parasitics
+     - -111.1
+     - +9.6
+   * - top-route-5
+     - global route after repair
+     - -3.0
+     - +8.8
+
+The miss of top-route-4 was the west band's wiring and not the grid (run top-route-4), and it went with the statistics' move beside the tiles (run top-route-5). Neither run reached a routed database. The first top routed with this grid (run release-1) meets hold at SS and FF (+9.5 ps at FF) and misses setup at SS by 3.4 ps on the register port's access address, a path that the grid does not touch.
+
+Open hot spot
+-------------
+
+Run release-1 found the hot spots of the routed top in the south band, not yet cleared. Drop at 1.25 times the virus power, top only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (um)
+     - Rail
+     - Drop (mV)
+     - Power there by unit
+   * - 331.3, 11.6
+     - VDD
+     - 16.80 (2.400%)
+     - lane input of lane 5 58%, clock tree 15%, lane input of lane 4 15%
+   * - 433.9, 11.6
+     - VDD
+     - 16.73 (2.391%)
+     - lane input of lane 7 57%, clock tree 17%, lane input of lane 6 15%
+   * - 307.7, 11.9
+     - VSS
+     - 16.05 (2.292%)
+     - lane input of lane 5
+
+Each spot lies where the lowest bump row puts a bump of the other rail and the nearest bumps of the spot's rail 45 um away on each side. The lane input logic of the north tiles draws most of the power there, because its crossing drivers are of the x4 flavour and the virus's lane words toggle 87.6% of their bits. The limit is 15.75 mV. The candidate fixes are a denser M7 or wider row stacks in the south band only, or spreading the north lanes' input registers along the band, each to be judged with its timing after it.
+
+Not run
+-------
+
+* A map per hot spot at any corner but TT.
+* Current density and electromigration in the straps.
