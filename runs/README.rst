@@ -478,11 +478,11 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - Release run 1
    * - tile-route-4
      - tile
-     - detailed route, ended with the session
-     - 12.9 (global route)
+     - views (after ECO)
+     - 24.8
      - 0
-     - 8.5 (FF, global route)
+     - 5.5 (FF)
      - 0
-     - 1,106 router markers after iteration 2
+     - 0
      - n/a
      - Release run 1 (the fix of the crossing slew)

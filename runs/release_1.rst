@@ -160,6 +160,11 @@ The tree that met its bars at placement loses them after routing: the tile pins 
 
 The whole run took 4 h 35 min of wall time, from 14:07 to 18:42 UTC, and exited with status 2.
 
+Crossing drivers
+----------------
+
+Run tile-route-4 rebuilt the tile from synthesis with its lane outputs loaded by 60 fF (commit 7dd7bfc), at 6 threads. Synthesis on ideal clocks then read setup -49.2 ps at the unbuffered outputs, the route converged to 0 markers in 1 h 19 min, and after the ECO the tile reads setup +24.8 ps at SS and hold +5.5 ps at FF with no slew miss. Repair drove the 123 lane outputs with BUFx4 instead of BUFx2. From the kit's tables a BUFx4 gives about 180 ps into 60 fF at SS, and the crossing's own RC (about 170 ps) comes on top at the north band, so BUFx4 will likely not bring the far end under 320 ps. The tile's constraints therefore also hold the lane outputs to 100 ps of transition (commit after this run), which calls for a BUFx12f-class driver. That constraint passed the constraint check on the synthesized netlist and has not been through the flow. The top was not built with either tile.
+
 Not run
 -------
 

@@ -28,6 +28,11 @@ set_load 5 [all_outputs]
 # and 60 fF (run release-1). Every tile is sized for that load.
 set_load 60 [get_ports {out_valid out_sof out_fail out_data[*]}]
 
+# The crossing's own RC (about 170 ps) adds its slew on the way north, so the
+# pin must stay near 100 ps for the north band to see under 320 ps. With the
+# load alone repair chose BUFx4, enough for the pin but not for the far end.
+set_max_transition 100 [get_ports {out_valid out_sof out_fail out_data[*]}]
+
 # PORT BUDGETS
 # 40% of the period inside the tile, 60% outside
 source /opt/signoff/sdc.tcl

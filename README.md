@@ -33,7 +33,7 @@ The design is **not signed off**. Run release-1 rebuilt both levels from a clean
 
 ## Open items
 
-- Slew at the lane-output crossings: a south tile drives its lane outputs across the north tile on M7 (2.8 kohm and 60 fF each, most of it coupling to the neighbouring crossings) with drivers that its constraints sized for 5 fF, which gives up to 718 ps at the north band (604 pins over 320 ps at SS). The tile's constraints now load those outputs with 60 fF. The tile rebuilt with it (run tile-route-4) has not been carried through the top.
+- Slew at the lane-output crossings: a south tile drives its lane outputs across the north tile on M7 (2.8 kohm and 60 fF each, most of it coupling to the neighbouring crossings) with drivers that its constraints sized for 5 fF, which gives up to 718 ps at the north band (604 pins over 320 ps at SS). The tile's constraints now load those outputs with 60 fF and hold their transition to 100 ps, so that the crossing's own RC still fits at the far end. The tile rebuilt with the load alone (run tile-route-4) chose BUFx4 drivers, and no top has been built with the changed tile.
 - Setup at the top misses by 3.4 ps at SS on one path, the register port's access address running about 450 um from the west band to lane 5's statistics in one cycle. The ECO stage stopped there.
 - The top's VDD drop reads 1.895% at the virus power against its 1.8% share, at the lane input logic of lane 5 in the south band. The virus's lane words toggle 87.6% of their bits (run traffic-3), and the crossing drivers in that band are of the x4 flavour. VSS meets the share.
 - The top's clock structure meets its bars at placement but not after routing: the tile pins spread over 18.1 ps at SS and the lane registers lie up to 82.3 ps from their tile's registers against 44.4 ps (`make check-clock-top`). Flat timing misses by the same 3.4 ps of setup, by 2.28 ps of hold at FF inside one tile, and in shift by up to 322 ps of hold from `scan_en`, which the flat script times against `reg_clk` into `clk` registers while the sign-off holds it at 1.
