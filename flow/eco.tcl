@@ -87,10 +87,13 @@ proc swap_candidates {margin} {
   return $cells
 }
 
+# A tile's hold inside the top reads a few ps worse than alone (run
+# release-1: -2.28 ps flat against +1.2 ps), so the tile keeps a hold floor.
+set hold_floor $::env(HOLD_FLOOR)
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
-  if {[sta::worst_slack -corner fast -min] >= 0} break
-  set cells [swap_candidates 0]
+  if {[sta::worst_slack -corner fast -min] >= $hold_floor} break
+  set cells [swap_candidates $hold_floor]
   if {![dict size $cells]} break
   dict for {name cell} $cells {
     lassign $cell inst from to
@@ -111,7 +114,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # straight from the previous register, takes the launching register's clock
 # leaf buffer to LVT instead, which delays the launch by a few ps. It stays
 # only if no hold or setup figure gets worse.
-foreach end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor -group_path_count 100 -endpoint_path_count 1] {
   set launch [sta::sta_to_db_pin [get_property $end startpoint]]
   if {$launch eq "NULL" || $launch eq ""} continue
   set driver [[[$launch getInst] findITerm CLK] getNet]
@@ -133,7 +136,7 @@ puts "ECO: $swapped cells swapped from SLVT to LVT for hold"
 report_misses "after swaps"
 
 # A block that now meets timing, slew and capacitance keeps its wires.
-if {[sta::worst_slack -corner fast -min] >= 0 && [sta::worst_slack -corner slow -max] >= 0
+if {[sta::worst_slack -corner fast -min] >= $hold_floor && [sta::worst_slack -corner slow -max] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   write_db $::env(OUT_DB)
   report_stage $reports/$stage
