@@ -165,7 +165,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - L1
      - At global route the west band's snapshot request fanned out to 2,352 counter and snapshot registers over 265 um of band, and the band's north to south nets detoured to 116 to 140 fF, with setup at -4.6 ns (run top-route-4).
      - serious
-     - Each lane's counters and snapshots stand at its tile's north edge (the row gap for the south tiles, the north band for the north tiles) behind a single relay stage. Every lane registers the snapshot request once more, and the snapshots come back over one 32-bit read chain per row, so the register port performs an access six `clk` cycles after it takes the fields.
+     - Each lane's counters and snapshots stand at its tile's north edge (the row gap for the south tiles, the north band for the north tiles) behind a single relay stage. Every lane registers the snapshot request once more, and the snapshots come back over one 32-bit read chain per row, so the register port performs an access six `clk` cycles after it takes the fields (seven since each lane registers the access address beside its tile, after run release-1).
      - bench (every run reads snapshots; `test=core_reset` and `test=reset_window` reset across snapshots), four-state run, run top-route-5
    * - L2
      - The tap groups of the top's clock named no group for the row gap, which now holds about 1,480 registers, among them the 64 that take `stat_*` from the south tiles and must lie in the tile window.
@@ -182,3 +182,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - minor
      - The plan says one or two cycles and gives the worst case, 9 `reg_clk` cycles against the 16 that the interface note allows.
      - plan text, bench (acknowledge bound checked on every access)
+   * - L5
+     - The access address ran from the west band to every lane's word register and was decoded there in the same cycle, about 450 um of wire and five levels of logic, and the top's setup missed by 3.4 ps at SS into lane 5's word (run release-1).
+     - moderate
+     - Each lane registers the address beside its tile and decodes the registered copy. The register port performs the access one cycle later, seven `clk` cycles after it takes the fields, and `reg_ack` comes at most 10 `reg_clk` cycles after `reg_req` rises.
+     - bench (every snapshot read, acknowledge bound checked on every access), sign-off `slack` at the top in the next release run

@@ -61,6 +61,15 @@ if {[regexp -line {^(Warning|Error).*$} $sdc_text first]} {
   error "$::env(SDC): $first"
 }
 
+# The shift constraints give scan_en a budget against each clock whose
+# chains it enables. Freed, it would also be timed from one clock's budget
+# into the other clock's registers (hold -322 ps in run release-1), paths
+# that the sign-off, holding scan_en at 1, never sees.
+if {$mode eq "shift"} {
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
 # PARASITICS
 read_spef $::env(TOP_SPEF)
 foreach tile $tiles {

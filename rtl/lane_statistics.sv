@@ -30,6 +30,7 @@ module lane_statistics #(
   logic [WIDTH-1:0] corrected_snapshot;
   logic [WIDTH-1:0] failed_snapshot;
   logic [WIDTH-1:0] iterations_snapshot;
+  logic [7:0]       address_q;
   logic [31:0]      word;
 
   // RELAY
@@ -100,12 +101,18 @@ module lane_statistics #(
   );
 
   // READ CHAIN
-  // The selected word is registered here and ORed into the chain, which
-  // carries one register stage per column to the register file.
+  // The address from the west band is registered beside the lane before it
+  // is decoded, because the wire to the east columns takes most of a cycle.
+  // The selected word is registered and ORed into the chain, which carries
+  // one register stage per column to the register file.
+  always_ff @(posedge clk) begin
+    address_q <= address;
+  end
+
   always_ff @(posedge clk) begin
     word <= '0;
-    if (address[7:3] == ROW) begin
-      case (address[2:0])
+    if (address_q[7:3] == ROW) begin
+      case (address_q[2:0])
         3'd0:    word <= corrected_snapshot[31:0];
         3'd1:    word <= 32'(corrected_snapshot[WIDTH-1:32]);
         3'd2:    word <= failed_snapshot[31:0];

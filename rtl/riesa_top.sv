@@ -149,9 +149,10 @@ module riesa_top (
 
   // REGISTER PORT
   // The access waits until the read chain carries the new address's word:
-  // one cycle for the lane word, one per column and one for the sample.
+  // one cycle for the lane's address, one for the lane word, one per column
+  // and one for the sample.
   register_bridge #(
-    .SETTLE (LANES / 2 + 2)
+    .SETTLE (LANES / 2 + 3)
   ) u_register_bridge (
     .reg_clk           (reg_clk),
     .reg_reset         (reg_reset),
