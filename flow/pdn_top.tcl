@@ -120,6 +120,90 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# SOUTH BAND M7
+# The top rows of the south band hold the north lanes' crossing drivers, and
+# there the rails and the two-cut stacks drop more than the mesh does. A
+# short strap half a pitch east of each regular one feeds the rows within
+# 2.2 um of the band's top from the nearest M8 strap of its supply. It copies
+# its neighbour's stacks and V7 array and ends below the south tiles, so it
+# takes no M7 track over a tile. pdngen cannot bound a strap to a band, which
+# is why the shapes are added here.
+set band_top [[[$block findInst "g_lane\\\[0\\\].u_tile"] getBBox] yMin]
+set rows_bottom [expr {$band_top - round(2.2 * $dbu)}]
+set half_pitch [expr {round($m7_pitch / 2 * $dbu)}]
+set min_gap [expr {round($m7_spacing * $dbu)}]
+set m7_layer [[[$block getDataBase] getTech] findLayer M7]
+set band_straps {}
+set band_vias {}
+foreach net {VDD VSS} {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      lassign [$box getViaXY] x y
+      if {$y < $band_top} {
+        lappend band_vias [list $x $y $box]
+      }
+    } elseif {[$box getTechLayer] eq $m7_layer && [$box yMin] < $band_top} {
+      lappend band_straps [list $swire [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+set occupied $band_straps
+set added 0
+set stacks 0
+foreach strap $band_straps {
+  lassign $strap swire xmin xmax
+  set centre [expr {($xmin + $xmax) / 2}]
+  set phase [expr {fmod(double($centre) / $dbu - $m7_first + 100 * $m7_pitch, $m7_pitch)}]
+  if {abs($phase) > 0.01 && abs($phase - $m7_pair) > 0.01 && abs($phase - $m7_pitch) > 0.01} continue
+  set new_xmin [expr {$xmin + $half_pitch}]
+  set new_xmax [expr {$xmax + $half_pitch}]
+  if {$new_xmax > [$core xMax]} continue
+  set clear 1
+  foreach other $occupied {
+    lassign $other other_swire other_xmin other_xmax
+    if {$other_xmax + $min_gap > $new_xmin && $other_xmin - $min_gap < $new_xmax} {
+      set clear 0
+      break
+    }
+  }
+  if {!$clear} continue
+
+  # vias of the top rows, and the nearest V7 array below them if none is there
+  set copies {}
+  set mesh_via {}
+  set on_mesh 0
+  foreach band_via $band_vias {
+    lassign $band_via x y box
+    if {$x != $centre || [$box getSWire] ne $swire} continue
+    set is_mesh [expr {[[[$box getBlockVia] getBottomLayer] getName] eq "M7"}]
+    if {$y >= $rows_bottom} {
+      lappend copies $box
+      set on_mesh [expr {$on_mesh || $is_mesh}]
+    } elseif {$is_mesh && ($mesh_via eq {} || $y > [lindex [$mesh_via getViaXY] 1])} {
+      set mesh_via $box
+    }
+  }
+  if {!$on_mesh} {
+    if {$mesh_via eq {}} continue
+    lappend copies $mesh_via
+  }
+  set bottom $band_top
+  foreach box $copies {
+    lassign [$box getViaXY] x y
+    odb::dbSBox_create $swire [$box getBlockVia] [expr {$x + $half_pitch}] $y STRIPE
+    set bottom [expr {min($bottom, [$box yMin])}]
+    if {[[[$box getBlockVia] getBottomLayer] getName] eq "M2"} {
+      incr stacks
+    }
+  }
+  odb::dbSBox_create $swire $m7_layer $new_xmin $bottom $new_xmax $band_top STRIPE
+  lappend occupied [list $swire $new_xmin $new_xmax]
+  incr added
+}
+puts "South band: $added short M7 straps, $stacks stacks"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net

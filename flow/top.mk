@@ -1,6 +1,6 @@
 # TOP SETTINGS
 # Every OpenROAD run of the top takes exactly this many threads.
-TOP_THREADS := 8
+TOP_THREADS := 12
 TOP_SIGNAL_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
 TOP_PLACE_DENSITY ?= 0.75

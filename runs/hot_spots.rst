@@ -83,10 +83,10 @@ The new grid takes M7 tracks over the tiles and the channels' rows, so the top's
 
 The miss of top-route-4 was the west band's wiring and not the grid (run top-route-4), and it went with the statistics' move beside the tiles (run top-route-5). Neither run reached a routed database. The first top routed with this grid (run release-1) meets hold at SS and FF (+9.5 ps at FF) and misses setup at SS by 3.4 ps on the register port's access address, a path that the grid does not touch.
 
-Open hot spot
--------------
+South band
+----------
 
-Run release-1 found the hot spots of the routed top in the south band, not yet cleared. Drop at 1.25 times the virus power, top only:
+Run release-1 found the hot spots of the routed top in the south band. Drop at 1.25 times the virus power, top only:
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,77 @@ Run release-1 found the hot spots of the routed top in the south band, not yet c
      - 16.05 (2.292%)
      - lane input of lane 5
 
-Each spot lies where the lowest bump row puts a bump of the other rail and the nearest bumps of the spot's rail 45 um away on each side. The lane input logic of the north tiles draws most of the power there, because its crossing drivers are of the x4 flavour and the virus's lane words toggle 87.6% of their bits. The limit is 15.75 mV. The candidate fixes are a denser M7 or wider row stacks in the south band only, or spreading the north lanes' input registers along the band, each to be judged with its timing after it.
+The bottom bump row is centred at y = 20.88 um, so the whole band lies south of the pads, and each spot sits beside a bump of the other rail, 34 to 46 um from the nearest bump of its own. The drop is in the band's top row, between the VDD rail at y = 11.61 um and the VSS rail at y = 11.88 um, where the north lanes' crossing drivers stand. From x = 296 to 376 um the cells on that VDD rail draw 1.128 mW, and every other rail of the band 0.005 to 0.29 mW. The rows below read 7 to 10 mV.
+
+We split the drop at the VDD spot (`g_lane[5].u_lane_input.g58`) by setting groups of layers to a negligible resistance one at a time, since the analyzer's voltage files hold only the cells' nodes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop (mV)
+   * - M8 and M9 mesh between the bumps
+     - 7.4
+   * - M7
+     - 0.02
+   * - stacks from M2 to M7 (two cuts a layer, one on V5)
+     - 5.7
+   * - M1 and M2 rails
+     - 3.7
+
+The M8 straps run right over the band (VDD at y = 5.405 and 11.03 um, VSS at 2.605 and 8.23 um), so the band's M7 carries almost nothing and the stacks and rails of the top row take 9.4 mV. Three grid changes were measured on the same stripped database, with the top's workload power of run release-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - VDD worst (mV)
+     - VSS worst (mV)
+     - Cost
+   * - none
+     - 16.80
+     - 16.05
+     -
+   * - four cuts a layer in every row stack
+     - 14.98
+     - 14.45
+     - every stack of the top widens, and the M3 and M5 pads grow from 0.10 to 0.26 um in the bands, channels and row gap
+   * - a short M7 strap half a pitch east of each regular strap over the whole band
+     - 13.70
+     - 14.15
+     - 1,430 M7 tracks over the band's 11.9 um, 2,668 stacks
+   * - the same straps over only the rows within 2.2 um of the band's top, each down to its nearest M8 strap of its supply
+     - 13.71
+     - 14.15
+     - 1,430 M7 tracks over at most 5.6 um of the band, 328 stacks
+
+The last change went into `flow/pdn_top.tcl`. It takes no M7 track over a tile and none along the west band. In each tile column it takes 352 of the 1,788 M7 tracks at the band's top edge, which the crossings leaving the band must avoid. The worst cells of the table fall as follows, and the tile pins (13.71 mV VDD at lane 4, 14.15 mV VSS at lane 5) are now the top's worst on both rails, 1.959% and 2.022% at 1.25 times against 2.25%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Rail
+     - Before (mV)
+     - After (mV)
+   * - `g_lane[5].u_lane_input.g58`
+     - VDD
+     - 16.80
+     - 12.05
+   * - `g_lane[7].u_lane_input.g86`
+     - VDD
+     - 16.73
+     - 11.12
+   * - `g_lane[1].u_lane_input.g60`
+     - VDD
+     - 15.50
+     - 9.53
+   * - `g_lane[5].u_lane_input.g88`
+     - VSS
+     - 16.05
+     - 11.24
+
+The setup and hold of the top built with this grid are those of the next release run.
 
 Not run
 -------
