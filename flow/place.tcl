@@ -56,6 +56,43 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_args
 
+# In the tile every output port buffer stands at its pin, so that the port
+# sees the buffer alone and the wire from the register is an internal net
+# that repair can buffer. Placed beside their registers, the buffers of the
+# lane outputs drove 50 um of wire and the 60 fF of a crossing, 300 to 560 ps
+# at the pins against their 100 ps limit after routing. Repair does not size
+# a buffer for its port's limit, so the lane outputs get a strong buffer here
+# (BUFx12f gives about 66 ps into 60 fF at SS).
+if {!$top} {
+  set core [$block getCoreArea]
+  set strong [[ord::get_db] findMaster $::env(STRONG_OUTPUT_BUFFER)]
+  set moved 0
+  set sized 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [regexp {^scan_} [$bterm getName]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    foreach pattern $::env(STRONG_OUTPUTS) {
+      if {[string match $pattern [$bterm getName]]} {
+        $buffer swapMaster $strong
+        incr sized
+        break
+      }
+    }
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    incr moved
+  }
+  puts "Ports: $moved output buffers moved to their pins, $sized of them made [$strong getName]"
+}
+
 # SCAN CHAINS
 set ::scan_chain_file [file join [file dirname $::env(OUT_DB)] scan_chains.txt]
 source $::env(SCAN_STITCH_TCL)
