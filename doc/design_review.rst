@@ -130,8 +130,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - C9
      - A south tile drives its lane outputs across the north tile on M7 with no repeater. Extraction gives each crossing 2.8 kohm and 60 fF, mostly coupling to the neighbouring crossings, while the tile's constraints loaded its outputs with 5 fF. The tile's drivers then give slews up to 718 ps at the north band at SS, and 620 slew misses remain after the ECO, which may not touch a crossing.
      - serious
-     - The tile's constraints load the lane outputs with the crossing's 60 fF and hold their transition to 100 ps, so every tile sizes its output drivers for the south row and leaves the crossing's own RC room. The plan gives the crossing's figures.
-     - run release-1 (the miss), run tile-route-4 and the next top route (the fix), sign-off `electrical` at the top
+     - The tile's constraints load the lane outputs with the crossing's 60 fF and hold their transition to 100 ps, so every tile sizes its output drivers for the south row and leaves the crossing's own RC room. The plan gives the crossing's figures. Repair left the lane outputs' port buffers beside the output registers, 50 um from the pins (run tile-route-5), so the tile now puts every output port buffer at its pin and makes the lane outputs' buffers BUFx12f.
+     - run release-1 (the miss), runs tile-route-4 and tile-route-5 and the next top route (the fix), sign-off `electrical` at both levels
    * - K1
      - Any channel word y with syndrome all ones keeps every message and decision toggling. Sending y = (a, ~a, a, ~a) and ~y alternately toggles the lane words about 75% and every message register at each reload, against 50% and about half with random codewords, so the virus is not the worst of its own family.
      - moderate

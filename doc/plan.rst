@@ -357,7 +357,7 @@ The counters and snapshots stood in the west band until run top-route-4. There t
 
 With the frozen tile and every band and channel at its 12 um maximum, the die is at most 12 + 4 x 114.72 + 3 x 12 + 2.16 = 509.0 um wide and 12 + 2 x 114.72 + 12 + 12 + 2.16 = 267.6 um high, taking the tile at its 13,160 um2 goal (114.72 um). That gives the top's goal of 136,200 um2. The built die is 501.77 x 266.76 um (133,852 um2), with 9.94 um channels between the tiles of a row and a 12.00 um row gap.
 
-Lane input pins lie on the south edge under their column and output pins on the north edge above it. North-row inputs and south-row outputs cross the other tile on M7, which runs vertically, without repeaters. Extraction of the routed top gives a crossing about 2.8 kohm and 60 fF, most of it coupling to the neighbouring crossings (run release-1), so its wire alone adds about 85 ps and its slew depends on the driver. A crossing still fits in one cycle. The top's lane input registers drive the north-row inputs with their x4 flavour. The tile drives its own lane outputs, so the tile's constraints load `out_valid`, `out_sof`, `out_fail` and `out_data` with the crossing's 60 fF and hold their transition to 100 ps, since the crossing's own RC of about 170 ps adds its slew before the north band. Every tile is sized for the south row. With the first estimate of 5 fF the tiles' drivers gave slews up to 718 ps at the north band at SS (run release-1). The top routes to M7, and M8 and M9 carry only power.
+Lane input pins lie on the south edge under their column and output pins on the north edge above it. North-row inputs and south-row outputs cross the other tile on M7, which runs vertically, without repeaters. Extraction of the routed top gives a crossing about 2.8 kohm and 60 fF, most of it coupling to the neighbouring crossings (run release-1), so its wire alone adds about 85 ps and its slew depends on the driver. A crossing still fits in one cycle. The top's lane input registers drive the north-row inputs with their x4 flavour. The tile drives its own lane outputs, so the tile's constraints load `out_valid`, `out_sof`, `out_fail` and `out_data` with the crossing's 60 fF and hold their transition to 100 ps, since the crossing's own RC of about 170 ps adds its slew before the north band. Each lane output's port buffer stands at its pin and is a BUFx12f, about 66 ps into 60 fF at SS. Every tile is sized for the south row. With the first estimate of 5 fF the tiles' drivers gave slews up to 718 ps at the north band at SS (run release-1). The top routes to M7, and M8 and M9 carry only power.
 
 Power and IR drop
 -----------------

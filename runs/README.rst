@@ -486,3 +486,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 0
      - n/a
      - Release run 1 (the fix of the crossing slew)
+   * - tile-route-5
+     - tile
+     - ECO, stopped in its detailed route
+     - 24.8 (before the ECO)
+     - 0
+     - 5.5 (FF, before the ECO)
+     - 0
+     - 1,229 router markers after the ECO's second iteration
+     - n/a
+     - Tile with the crossing load and transition limit
+   * - top-route-6
+     - top
+     - finish, `signoff run --only` power, ir, slack, electrical, clocks
+     - -18.2
+     - -133.9
+     - 9.8 (FF)
+     - 0
+     - 0
+     - 3,949 (tiles excluded)
+     - Top with the registered access address and the south band straps

@@ -178,7 +178,25 @@ The last change went into `flow/pdn_top.tcl`. It takes no M7 track over a tile a
      - 16.05
      - 11.24
 
-The setup and hold of the top built with this grid are those of the next release run.
+The first top built with this grid (run top-route-6, the tiles of run release-1) routed with no overflow and 0 violations. The sign-off's drop on it is 1.538% on VDD and 1.50% on VSS at the virus power, at the tile pins of lane 5, against 1.8%. Setup and hold after the change, on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - top-route-6
+     - global route after repair
+     - +3.9
+     - +7.9
+   * - top-route-6
+     - after the ECO stage
+     - -18.2
+     - +9.8
+
+The setup miss after the ECO is in a statistics counter, a path that the grid does not touch (run top-route-6). Setup is therefore not met after this change, and the record stays open until a top meets it with this grid.
 
 Not run
 -------

@@ -10,6 +10,8 @@ The picture is the top of run release-1, drawn below the M6 to M9 power straps: 
 
 The design is **not signed off**. Run release-1 rebuilt both levels from a clean checkout (`make -j2 signoff` at commit e4df380) to routed GDS and the hand-off views. The tile passes its whole `signoff run` (SIGNOFF PASS, 27 checks). The top routes with no violation and passes LVS, routing, clocks, rtl, equiv, gatesim, bench, coverage and mutants, and misses on slew at the lane-output crossings, 3.4 ps of setup at one endpoint and the VDD drop of its south band. Of the project's own checks, scan shift, SLVT share, floorplan and the four-state run pass, and the top's clock bars after routing, flat timing and the top's IR share at 1.25 times miss. Every miss stands in `signoff/pending` with its figure and cause. No release has been made.
 
+The figures in the table are those of release-1. Since then the top registers the access address beside each lane, feeds its south band from more M7 straps, and the tile drives its lane outputs from BUFx12f buffers at the pins. A trial top with those top changes and the release-1 tiles (run top-route-6) meets the top's IR share at the sign-off and misses setup by 18.2 ps elsewhere, and the changed tile had reached only its detailed route when this was written. Both await the next release run.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock, core | 1.125 GHz at SS with OCV | tile setup +38.6 ps; top -3.4 ps at one endpoint (access address to lane 5's statistics) | release-1 |
@@ -33,13 +35,14 @@ The design is **not signed off**. Run release-1 rebuilt both levels from a clean
 
 ## Open items
 
-- Slew at the lane-output crossings: a south tile drives its lane outputs across the north tile on M7 (2.8 kohm and 60 fF each, most of it coupling to the neighbouring crossings) with drivers that its constraints sized for 5 fF, which gives up to 718 ps at the north band (604 pins over 320 ps at SS). The tile's constraints now load those outputs with 60 fF and hold their transition to 100 ps, so that the crossing's own RC still fits at the far end. The tile rebuilt with the load alone (run tile-route-4) chose BUFx4 drivers, and no top has been built with the changed tile.
-- Setup at the top misses by 3.4 ps at SS on one path, the register port's access address running about 450 um from the west band to lane 5's statistics in one cycle. The ECO stage stopped there.
-- The top's VDD drop reads 1.895% at the virus power against its 1.8% share, at the lane input logic of lane 5 in the south band. The virus's lane words toggle 87.6% of their bits (run traffic-3), and the crossing drivers in that band are of the x4 flavour. VSS meets the share.
-- The top's clock structure meets its bars at placement but not after routing: the tile pins spread over 18.1 ps at SS and the lane registers lie up to 82.3 ps from their tile's registers against 44.4 ps (`make check-clock-top`). Flat timing misses by the same 3.4 ps of setup, by 2.28 ps of hold at FF inside one tile, and in shift by up to 322 ps of hold from `scan_en`, which the flat script times against `reg_clk` into `clk` registers while the sign-off holds it at 1.
+- Slew at the lane-output crossings: a south tile drives its lane outputs across the north tile on M7 (2.8 kohm and 60 fF each, most of it coupling to the neighbouring crossings), and the release-1 tiles' drivers were sized for 5 fF, which gives up to 718 ps at the north band (604 pins over 320 ps at SS). The tile's constraints now load those outputs with 60 fF and hold them to 100 ps. The first tile built so (run tile-route-5) kept the output port buffers beside the output registers, 50 um from the pins, and missed the 100 ps on 123 pins. The tile now puts every output port buffer at its pin and makes the lane outputs' buffers BUFx12f, which met the limit at global route. No routed tile or top with this change exists yet.
+- Setup at the top: the access address now has a register beside each lane, which removed the 3.4 ps miss of release-1. A trial top with that RTL and the release-1 tiles (run top-route-6) misses by 18.2 ps on 17 snapshot registers of the statistics counters: synthesis maps their full-count detection as a chain of 11 OR gates, the launching register is clocked 53 ps after the capturing one, and the ECO stage's hold repair put a 102 ps delay cell on the path. A parallel prefix written in the RTL was mapped back to a chain and was not kept.
+- The top's IR share: the south band's top rows now get short M7 straps down to the nearest M8 strap of each supply. On the trial top the sign-off reads 1.538% (VDD) and 1.50% (VSS) at the virus power against 1.8%, at lane 5's tile pins, so the pending row was removed. The release run has not yet confirmed it.
+- The top's clock structure meets its bars at placement but not after routing: in release-1 the tile pins spread over 18.1 ps at SS and the lane registers lie up to 82.3 ps from their tile's registers against 44.4 ps (`make check-clock-top`). The lane check compares the lane registers with every register of the tile, whose own tree spreads over about 41 ps, so it can pass only with the lane registers inside a few ps.
+- Flat timing on the release-1 netlists misses by 3.40 ps of setup (the access address, since registered) and by 2.28 ps of hold at FF inside one tile. The tile's ECO stage now keeps a hold floor of 6 ps for that, which no routed tile has shown yet. The shift run's hold misses of up to 322 ps came from the flat script timing `scan_en` against the other clock, and are gone (+13.67 ps at SS).
 - The tile's clock insertion is 267.9 ps at SS against the plan's own bound of 250 ps, and the tile's views give one clock to output per pin, up to 13.42 ps from the tile's early figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
 - Mutant survivor at the top: `rtl/statistic_counter.sv:42` (bit 7 of a failed-frames counter's upper part stuck at 0) needs a count past 2^23, about 8 million frames. A test that preloads the counters was written and caught it, but the sign-off refuses a bench that reaches inside the design, and the preload cannot build on the netlists of the gate-level runs, so it was not added. The bars allow for long counters (49 of 50 caught).
-- The virus against other traffic (runs traffic-1 to traffic-3) was compared on the netlists before this round, not on those of run release-1.
+- The virus against other traffic (runs traffic-1 to traffic-3) was compared on the netlists before release-1. A run on the release-1 netlists stopped at its first tile map, which read 0.867% (VDD) and 1.276% (VSS) at 1.25 times against 0.75%, at a row of the release-1 tile's lane output buffers. The power of that run takes the current tile constraints, whose 60 fF lane output load those BUFx2 buffers were not placed or sized for, so the run says nothing about the design as it now stands. It is to be repeated on the next release's netlists.
 - The four-state run reads the RTL through a copy in which the shift-table lookups call the package's function, because Icarus 13 misreads array parameters.
 
 ## Layout of the repository
