@@ -82,7 +82,21 @@ Sign-off
      - 604
      - 517
 
-The top's IR share is met on both rails. The slew misses are the lane output crossings of the release-1 tiles, whose drivers were sized for 5 fF, so this figure says nothing about the fix of run tile-route-5.
+The top's IR share is met on both rails. The own map (`make ir-top` on this database, with the sign-off's instance power of both levels) reads at 1.25 times the virus power:
+
+::
+
+    riesa_top VDD: 1.567% at the workload power, share 1.8%, 1.959% against 2.250% at 1.25 times
+    riesa_top VDD with the blocks' own drop: worst 17.575 mV (2.511%) at (348.27, 88.29) um, against 3.0%
+    riesa_top VSS: 1.618% at the workload power, share 1.8%, 2.023% against 2.250% at 1.25 times
+    riesa_top VSS with the blocks' own drop: worst 18.199 mV (2.600%) at (282.37, 187.50) um, against 3.0%
+
+.. image:: top_route_6_top_VDD.png
+
+.. image:: top_route_6_top_VSS.png
+
+The maps with the tiles' own drop added are `top_route_6_top_VDD_tiles.png` and `top_route_6_top_VSS_tiles.png`.
+ The slew misses are the lane output crossings of the release-1 tiles, whose drivers were sized for 5 fF, so this figure says nothing about the fix of run tile-route-5.
 
 The new setup miss
 ------------------
@@ -103,4 +117,4 @@ We tried writing the AND as a parallel prefix in the RTL. The mapper turned it b
 Not run
 -------
 
-The other checks of the sign-off (DRC, LVS, routing and the function checks) were not run on this trial, and the GDS was not written. Flat timing and the own clock and IR checks were not run on it.
+The other checks of the sign-off (DRC, LVS, routing and the function checks) were not run on this trial, and the GDS was not written. Flat timing and the own clock check were not run on it.

@@ -37,7 +37,7 @@ The figures in the table are those of release-1. Since then the top registers th
 
 - Slew at the lane-output crossings: a south tile drives its lane outputs across the north tile on M7 (2.8 kohm and 60 fF each, most of it coupling to the neighbouring crossings), and the release-1 tiles' drivers were sized for 5 fF, which gives up to 718 ps at the north band (604 pins over 320 ps at SS). The tile's constraints now load those outputs with 60 fF and hold them to 100 ps. The first tile built so (run tile-route-5) kept the output port buffers beside the output registers, 50 um from the pins, and missed the 100 ps on 123 pins. The tile now puts every output port buffer at its pin and makes the lane outputs' buffers BUFx12f, which met the limit at global route. No routed tile or top with this change exists yet.
 - Setup at the top: the access address now has a register beside each lane, which removed the 3.4 ps miss of release-1. A trial top with that RTL and the release-1 tiles (run top-route-6) misses by 18.2 ps on 17 snapshot registers of the statistics counters: synthesis maps their full-count detection as a chain of 11 OR gates, the launching register is clocked 53 ps after the capturing one, and the ECO stage's hold repair put a 102 ps delay cell on the path. A parallel prefix written in the RTL was mapped back to a chain and was not kept.
-- The top's IR share: the south band's top rows now get short M7 straps down to the nearest M8 strap of each supply. On the trial top the sign-off reads 1.538% (VDD) and 1.50% (VSS) at the virus power against 1.8%, at lane 5's tile pins, so the pending row was removed. The release run has not yet confirmed it.
+- The top's IR share: the south band's top rows now get short M7 straps down to the nearest M8 strap of each supply. On the trial top the sign-off reads 1.538% (VDD) and 1.50% (VSS) at the virus power against 1.8%, at lane 5's tile pins, and the own map at 1.25 times reads 1.959% and 2.023% against 2.25% (2.511% and 2.600% with the tiles' own drop, against 3%), so both pending rows were removed. The release run has not yet confirmed it.
 - The top's clock structure meets its bars at placement but not after routing: in release-1 the tile pins spread over 18.1 ps at SS and the lane registers lie up to 82.3 ps from their tile's registers against 44.4 ps (`make check-clock-top`). The lane check compares the lane registers with every register of the tile, whose own tree spreads over about 41 ps, so it can pass only with the lane registers inside a few ps.
 - Flat timing on the release-1 netlists misses by 3.40 ps of setup (the access address, since registered) and by 2.28 ps of hold at FF inside one tile. The tile's ECO stage now keeps a hold floor of 6 ps for that, which no routed tile has shown yet. The shift run's hold misses of up to 322 ps came from the flat script timing `scan_en` against the other clock, and are gone (+13.67 ps at SS).
 - The tile's clock insertion is 267.9 ps at SS against the plan's own bound of 250 ps, and the tile's views give one clock to output per pin, up to 13.42 ps from the tile's early figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
