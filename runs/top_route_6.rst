@@ -112,7 +112,7 @@ The 17 missing endpoints are the snapshot registers of the statistics counters. 
 
 Three causes add up. Synthesis maps the 33-input AND of the full count as a chain of 11 OR gates, about 530 ps at SS, although a tree would take three levels. The launching register is clocked 53 ps after the capturing one, inside one lane's counters. The ECO stage's hold repair, with its 10 ps margin, put a 102 ps delay cell on the launching register's output, which feeds this path as well as the short one that it mended. Before the ECO the same kind of path missed by 12.2 ps in lane 0.
 
-We tried writing the AND as a parallel prefix in the RTL. The mapper turned it back into a chain (the synthesized path from `carry` to a snapshot bit gives 195.5 ps of slack with the prefix and 190.6 ps without, ideal clocks), so that change was not kept. The remaining candidates are a full-count flag computed a cycle early, a delay-driven mapping of the top, and a hold repair in the ECO that does not take setup margin.
+We tried writing the AND as a parallel prefix in the RTL. The mapper turned it back into a chain (the synthesized path from `carry` to a snapshot bit gives 195.5 ps of slack with the prefix and 190.6 ps without, ideal clocks), so that change was not kept. Synthesis with a mapping target of 250 ps in place of 350 ps gave the same netlist (18,478 cells and the same area), so the mapper's own delay model already takes the chain as fast enough. The remaining candidates are a full-count flag computed a cycle early, a delay-driven mapping of the top, and a hold repair in the ECO that does not take setup margin.
 
 Not run
 -------
