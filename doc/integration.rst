@@ -87,7 +87,7 @@ Lanes and register port
 
 Lane l uses `lane_in_data[144l + 143 : 144l]` and `lane_out_data[120l + 119 : 120l]`, and bit l of each one-bit-per-lane port. A frame is four words on consecutive cycles and there is no backpressure. Every frame leaves exactly 18 cycles after it enters, and the outer decoder should use `lane_out_fail` to mark the frame's 480 information bits as uncorrected.
 
-The host drives the register port with the four-phase handshake on `reg_clk`. It takes a snapshot, reads the counters and reads `STATUS` last. An access takes at most 9 `reg_clk` cycles from `reg_req` rising to `reg_ack` at 1 at the full clock rates, including the six `clk` cycles in which the lane snapshots reach the register file along the tile rows, and the interface note allows 16. The host needs no wait between accesses beyond the handshake itself.
+The host drives the register port with the four-phase handshake on `reg_clk`. It takes a snapshot, reads the counters and reads `STATUS` last. An access takes at most 10 `reg_clk` cycles from `reg_req` rising to `reg_ack` at 1 at the full clock rates, including the seven `clk` cycles in which each lane registers the address and the lane snapshots reach the register file along the tile rows, and the interface note allows 16. The host needs no wait between accesses beyond the handshake itself.
 
 Port timing
 -----------

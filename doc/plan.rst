@@ -224,7 +224,7 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. Timing is cl
 
 The register port crosses by a level handshake. The request level is synchronized into `clk`, the `clk` side captures the held address, write flag and write data and performs the access, and its acknowledge level is synchronized back. Address and data are stable while the handshake is open. The `clk` side captures them at the edge after the synchronizer's second stage rises, which is at least one `clk` period after the first stage could have sampled the request level that was launched with them. So the held signals are bounded by `set_max_delay` of one `clk` period (0.888 ns) with `set_false_path -hold`, and the read data back into `reg_clk` by the same bound, which is far below the two `reg_clk` periods of the acknowledge synchronizer. A bound of one `reg_clk` period (4 ns) would pass timing and still let the `clk` side use the previous address. The crossings carry no clock group.
 
-The `clk` side performs the access seven cycles after it captures the fields. The lane snapshots reach the register file through two read chains of 32 bits, one along each tile row, each with one register stage per column. In the cycle after the capture every lane registers the captured address beside its tile, in the next it registers its word for that address, or 0, and each stage ORs its lane's word into the chain coming from the east, so the word of the east column reaches the register file after six edges and is sampled on the seventh. The address register beside each lane was added after run release-1, where the address ran about 450 um from the west band and was then decoded in the same cycle (setup -3.4 ps at SS into lane 5's word). A write of `CONTROL` bit 0 raises the snapshot request one edge after the access, every lane registers it once more and copies its counters on the following edge, and the register file moves the status bits on that same edge. The register file and the lane statistics take their resets from leaves of the same depth in the reset tree, so neither leaves reset before the other. The six extra cycles delay `reg_ack` by 5.3 ns, which is two or three `reg_clk` cycles depending on the phase (at most 10 cycles from `reg_req` rising in all), well inside the 16 `reg_clk` cycles that the interface note allows. The counters are one register stage from their tile's pins, so a frame reaches them two cycles sooner than through the three-stage relay that fed a west band, and the bench's windows for the counts around a snapshot hold either way.
+The `clk` side performs the access seven cycles after it captures the fields. The lane snapshots reach the register file through two read chains of 32 bits, one along each tile row, each with one register stage per column. In the cycle after the capture every lane registers the captured address beside its tile, in the next it registers its word for that address, or 0, and each stage ORs its lane's word into the chain coming from the east, so the word of the east column reaches the register file after six edges and is sampled on the seventh. The address register beside each lane was added after run release-1, where the address ran about 450 um from the west band and was then decoded in the same cycle (setup -3.4 ps at SS into lane 5's word). A write of `CONTROL` bit 0 raises the snapshot request one edge after the access, every lane registers it once more and copies its counters on the following edge, and the register file moves the status bits on that same edge. The register file and the lane statistics take their resets from leaves of the same depth in the reset tree, so neither leaves reset before the other. The six extra cycles delay `reg_ack` by 5.3 ns, which is one or two `reg_clk` cycles depending on the phase (we bound the whole access at 10 cycles from `reg_req` rising, one more than before the address register), well inside the 16 `reg_clk` cycles that the interface note allows. The counters are one register stage from their tile's pins, so a frame reaches them two cycles sooner than through the three-stage relay that fed a west band, and the bench's windows for the counts around a snapshot hold either way.
 
 Resets
 ------
