@@ -122,6 +122,48 @@ foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_flo
   incr swapped
 }
 puts "ECO: $swapped cells swapped from SLVT to LVT for hold"
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A slew miss is first mended the other way, by the driver's SLVT twin,
+# which drives harder on the same footprint (run release-3: an AO22x1 at
+# 333.6 ps on an 83 um net that the estimates had put at 190 ps). The swap
+# stays only if the slew misses fall and hold and setup keep their figures.
+set slew_swapped 0
+foreach pin [slew_violators] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $name] || ![regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} continue
+    set misses [sta::max_slew_violation_count]
+    set hold [sta::worst_slack -corner fast -min]
+    set setup [sta::worst_slack -corner slow -max]
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    if {[sta::max_slew_violation_count] >= $misses || [sta::worst_slack -corner fast -min] < min($hold, $hold_floor)
+        || [sta::worst_slack -corner slow -max] < min($setup, $::env(SETUP_MARGIN))} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      continue
+    }
+    puts "ECO: [$inst getName] swapped to SLVT for the slew at $pin"
+    incr slew_swapped
+  }
+}
+puts "ECO: $slew_swapped drivers swapped from LVT to SLVT for slew"
 report_misses "after swaps"
 
 # A block that now meets timing, slew and capacitance keeps its wires.
@@ -140,19 +182,6 @@ if {[sta::worst_slack -corner fast -min] >= $hold_floor && [sta::worst_slack -co
 # file's read chain at 571 ps behind an INVx1). So the driver of every net
 # that misses on the extracted parasitics first takes the next drive
 # strength of its own cell and flavour, a round at a time.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 proc size_slew_drivers {block rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers {}
