@@ -7,6 +7,7 @@ source [file dirname [info script]]/tree_sdc.tcl
 set top [expr {$::env(LEVEL) eq "top"}]
 if {$top} {
   source [file dirname [info script]]/top_timing.tcl
+  source [file dirname [info script]]/crossing_guides.tcl
 }
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
@@ -27,7 +28,7 @@ if {$top} {
 pin_access
 tee -file $reports/${stage}_overflow.rpt [list global_route -verbose -allow_congestion \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/${stage}_congestion.rpt]
+  -congestion_report_file $reports/${stage}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
 estimate_parasitics -global_routing
 report_stage $reports/${stage}_groute
 
@@ -116,6 +117,9 @@ if {$top} {
 }
 
 # DETAILED ROUTE
+if {$top && $::env(CROSSING_GUIDE_WIDTH) ne ""} {
+  guide_crossings $block $::env(CROSSING_GUIDE_WIDTH)
+}
 set_detailed_route_layers
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 set violations [route_violations $reports/${stage}_drc.rpt]

@@ -33,6 +33,13 @@ TOP_REPEATER_STEP ?= 90
 TOP_REPEATER_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_ROUTING_ADJUSTMENT ?= 0.10
 TOP_CONGESTION_ITERATIONS ?= 30
+# Resistance-aware layer assignment took setup at global route from -7.9 ps
+# to +0.1 ps and the estimated slew misses from 285 to 242 (run top-gr-1).
+TOP_GLOBAL_ROUTE_ARGS ?= -resistance_aware -critical_nets_percentage 30
+# Half width, in gcells, of the M7 guide band over the other tile for each
+# crossing (flow/crossing_guides.tcl). Five gcells of 0.57 um hold about 44
+# M7 tracks, enough to step past a strap pair of 1.57 um.
+TOP_CROSSING_GUIDE_WIDTH ?= 2
 # A detailed route iteration of the top takes 20 to 26 minutes at 4 threads.
 TOP_DETAILED_ROUTE_ITERATIONS ?= 64
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -107,7 +114,8 @@ TOP_ROUTE_SETTINGS = LEVEL=top SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
   HOLD_CELLS="$(TILE_HOLD_CELLS)" SLEW_MARGIN=$(TOP_SLEW_MARGIN) CAP_MARGIN=$(TOP_CAP_MARGIN) \
   MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)" ROUTE_SLACK_FLOOR=$(TOP_ROUTE_SLACK_FLOOR) \
-  DETAILED_ROUTE_ITERATIONS=$(TOP_DETAILED_ROUTE_ITERATIONS) SETUP_REPAIR_ARGS="-skip_pin_swap -skip_gate_cloning"
+  DETAILED_ROUTE_ITERATIONS=$(TOP_DETAILED_ROUTE_ITERATIONS) SETUP_REPAIR_ARGS="-skip_pin_swap -skip_gate_cloning" \
+  GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" CROSSING_GUIDE_WIDTH=$(TOP_CROSSING_GUIDE_WIDTH)
 # The ECO repairs what detailed route leaves, on the extracted database, with
 # the tile's smaller margins.
 TOP_ECO_MARGIN ?= 5
@@ -161,7 +169,7 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
 
 # TOP ROUTE
 $(TOP)/6_route.stamp: FORCE $(TOP)/5_cts.odb $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
-	$(call stamp,flow/route.tcl flow/route_layers.tcl flow/bands.tcl flow/top_timing.tcl flow/pnr_load.tcl flow/pnr_reports.tcl \
+	$(call stamp,flow/route.tcl flow/route_layers.tcl flow/bands.tcl flow/top_timing.tcl flow/crossing_guides.tcl flow/pnr_load.tcl flow/pnr_reports.tcl \
 	  flow/clock_report.tcl flow/tree_sdc.tcl \
 	  $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) $(TOP)/5_cts.odb,$(TOP_ROUTE_SETTINGS) $(TOOL_VERSIONS))
 

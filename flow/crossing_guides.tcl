@@ -1,0 +1,113 @@
+# Route guides that take each tile crossing straight over the other tile on
+# M7. The global router counts M7 over a tile at about a third of its tracks,
+# because it halves a layer above a macro's blockage and the supply straps
+# take the rest, so it sent the crossings up the channels on M3 and M5 with
+# detours (run top-gr-1). The detailed router sees every M7 track between the
+# straps, so the guides give it a band of M7 above the pin instead.
+proc gcell_index {origins step value} {
+  set index [expr {int(floor(double($value - [lindex $origins 0]) / $step))}]
+  return [expr {max(0, min([llength $origins] - 1, $index))}]
+}
+
+proc gcell_box {grid layer via_layer columns rows} {
+  lassign $columns column_low column_high
+  lassign $rows row_low row_high
+  set xs [dict get $grid xs]
+  set ys [dict get $grid ys]
+  set x_high [expr {min([lindex $xs $column_high] + [dict get $grid step_x], [dict get $grid x_max])}]
+  set y_high [expr {min([lindex $ys $row_high] + [dict get $grid step_y], [dict get $grid y_max])}]
+  return [list $layer $via_layer [odb::new_Rect [lindex $xs $column_low] [lindex $ys $row_low] $x_high $y_high]]
+}
+
+proc guide_crossings {block half_width} {
+  set tech [[$block getDataBase] getTech]
+  set gcells [$block getGCellGrid]
+  set xs [$gcells getGridX]
+  set ys [$gcells getGridY]
+  set die [$block getDieArea]
+  set grid [dict create xs $xs ys $ys step_x [expr {[lindex $xs 1] - [lindex $xs 0]}] \
+    step_y [expr {[lindex $ys 1] - [lindex $ys 0]}] x_max [$die xMax] y_max [$die yMax]]
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    dict set layers $name [$tech findLayer $name]
+  }
+  set last_column [expr {[llength $xs] - 1}]
+
+  set count 0
+  foreach net [crossing_nets $block] {
+    set tile_pin {}
+    set cell_pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set tile_pin $iterm
+      } else {
+        lappend cell_pins $iterm
+      }
+    }
+    if {$tile_pin eq "" || ![llength $cell_pins] || [llength [$net getBTerms]]} {
+      error "crossing [$net getName] has no tile pin or no cell pin"
+    }
+    set tile [[$tile_pin getInst] getBBox]
+    set pin [$tile_pin getBBox]
+    set pin_shape [lindex [[lindex [[$tile_pin getMTerm] getMPins] 0] getGeometry] 0]
+    set pin_layer [[$pin_shape getTechLayer] getName]
+
+    # Pin side: the pin's own gcell at the tile edge and the first gcell of
+    # the row gap beyond it, where the via stack goes up to M7.
+    set pin_column [gcell_index $xs [dict get $grid step_x] [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    if {[$pin yMax] >= [$tile yMax]} {
+      set edge_row [gcell_index $ys [dict get $grid step_y] [expr {[$tile yMax] - 1}]]
+      set gap_row [expr {$edge_row + 1}]
+    } elseif {[$pin yMin] <= [$tile yMin]} {
+      set edge_row [gcell_index $ys [dict get $grid step_y] [$tile yMin]]
+      set gap_row [expr {$edge_row - 1}]
+    } else {
+      error "crossing [$net getName] leaves its tile by a side edge"
+    }
+    set cells {}
+    set far_row $gap_row
+    foreach iterm $cell_pins {
+      set cell [$iterm getBBox]
+      set cell_column [gcell_index $xs [dict get $grid step_x] [expr {([$cell xMin] + [$cell xMax]) / 2}]]
+      set cell_row [gcell_index $ys [dict get $grid step_y] [expr {([$cell yMin] + [$cell yMax]) / 2}]]
+      lappend cells [list $cell_column $cell_row]
+      if {abs($cell_row - $gap_row) > abs($far_row - $gap_row)} {
+        set far_row $cell_row
+      }
+    }
+
+    # A band of columns around the pin, so that the detailed router finds M7
+    # tracks between the supply straps.
+    set band [list [expr {max(0, $pin_column - $half_width)}] [expr {min($last_column, $pin_column + $half_width)}]]
+
+    set guides {}
+    lappend guides [gcell_box $grid $pin_layer $pin_layer [list $pin_column $pin_column] [lsort -integer [list $edge_row $gap_row]]]
+    set stack [lrange {M1 M2 M3 M4 M5 M6 M7} [lsearch {M1 M2 M3 M4 M5 M6 M7} $pin_layer] end]
+    foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+      lappend guides [gcell_box $grid $lower $upper [list $pin_column $pin_column] [list $gap_row $gap_row]]
+    }
+    lappend guides [gcell_box $grid M6 M6 $band [list $gap_row $gap_row]]
+    lappend guides [gcell_box $grid M6 M7 $band [list $gap_row $gap_row]]
+    lappend guides [gcell_box $grid M7 M7 $band [lsort -integer [list $gap_row $far_row]]]
+    foreach cell $cells {
+      lassign $cell cell_column cell_row
+      set jog [list [expr {min([lindex $band 0], $cell_column)}] [expr {max([lindex $band 1], $cell_column)}]]
+      lappend guides [gcell_box $grid M6 M7 $band [list $cell_row $cell_row]]
+      lappend guides [gcell_box $grid M6 M6 $jog [list $cell_row $cell_row]]
+      foreach lower {M5 M4 M3 M2 M1} upper {M6 M5 M4 M3 M2} {
+        lappend guides [gcell_box $grid $lower $upper [list $cell_column $cell_column] [list $cell_row $cell_row]]
+      }
+    }
+
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box
+      set created [odb::dbGuide_create $net [dict get $layers $layer] [dict get $layers $via_layer] $box 0]
+      if {($layer eq $pin_layer && $via_layer eq $pin_layer) || ($layer eq "M1" && $via_layer eq "M2")} {
+        $created setIsConnectedToTerm 1
+      }
+    }
+    incr count
+  }
+  puts "Crossings: $count nets guided over the other tile on M7"
+}
