@@ -606,3 +606,13 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 0
      - 3,954
      - Top with the crossing fix
+   * - top-gr-1
+     - top
+     - global route trials on the tree database of run top-route-9 (resistance-aware, channel adjustments, the router's grid read out)
+     - -7.9 to +3.3 (global route)
+     - n/a
+     - n/a
+     - 0
+     - not reached
+     - n/a
+     - Why the crossings avoid M7 over the tiles
