@@ -34,8 +34,10 @@ TOP_REPEATER_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_ROUTING_ADJUSTMENT ?= 0.10
 TOP_CONGESTION_ITERATIONS ?= 30
 # Resistance-aware layer assignment took setup at global route from -7.9 ps
-# to +0.1 ps and the estimated slew misses from 285 to 242 (run top-gr-1).
-TOP_GLOBAL_ROUTE_ARGS ?= -resistance_aware -critical_nets_percentage 30
+# to +0.1 ps (run top-gr-1), but it doubled the wire on M7, put 932 um on the
+# M8 supply mesh and left 32,442 markers after the first detailed pass
+# against 14,265 (run top-route-10), so it stays off.
+TOP_GLOBAL_ROUTE_ARGS ?=
 # Half width, in gcells, of the M7 guide band over the other tile for each
 # crossing (flow/crossing_guides.tcl). Five gcells of 0.57 um hold about 44
 # M7 tracks, enough to step past a strap pair of 1.57 um.
