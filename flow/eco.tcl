@@ -7,6 +7,7 @@ source [file dirname [info script]]/names.tcl
 set top [expr {$::env(LEVEL) eq "top"}]
 if {$top} {
   source [file dirname [info script]]/top_timing.tcl
+  source [file dirname [info script]]/crossing_guides.tcl
 }
 set start [clock seconds]
 set block [ord::get_db_block]
@@ -322,6 +323,13 @@ puts "ECO: $changed new, resized or moved cells, $rerouted routed nets to route 
 tee -file $reports/${stage}_overflow.rpt [list global_route -end_incremental -verbose \
   -congestion_report_file $reports/${stage}_congestion.rpt]
 check_supply_pins $block
+
+# The incremental global route may give the crossings channel guides again,
+# and the detailed route reworks every net, so they are guided over the
+# other tile once more.
+if {$top && $::env(CROSSING_GUIDE_WIDTH) ne ""} {
+  guide_crossings $block $::env(CROSSING_GUIDE_WIDTH)
+}
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl), which
 # make starts again on a pin that lost its access point.

@@ -127,7 +127,8 @@ TOP_ECO_SETTINGS = LEVEL=top SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) C
   SETUP_MARGIN=$(TOP_ECO_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_FLOOR=0 HOLD_CELLS="$(TILE_HOLD_CELLS)" \
   SLEW_MARGIN=$(TOP_ECO_MARGIN) CAP_MARGIN=$(TOP_ECO_MARGIN) MAX_DISPLACEMENT="$(TOP_MAX_DISPLACEMENT)" \
   DETAILED_ROUTE_ITERATIONS=$(TOP_DETAILED_ROUTE_ITERATIONS) RCX_RULES=$(RCX_RULES) \
-  SETUP_REPAIR_ARGS="-skip_pin_swap -skip_gate_cloning" HOLD_REPAIR_ARGS="$(TOP_HOLD_REPAIR_ARGS)"
+  SETUP_REPAIR_ARGS="-skip_pin_swap -skip_gate_cloning" HOLD_REPAIR_ARGS="$(TOP_HOLD_REPAIR_ARGS)" \
+  CROSSING_GUIDE_WIDTH=$(TOP_CROSSING_GUIDE_WIDTH)
 TOP_FINISH_SETTINGS = SDC=$(TOP_SDC) FILL_CELLS="$(TOP_FILL_CELLS)" RCX_RULES=$(KIT)/rcx_patterns.rules \
   SPEF_PREFIX=$(TOP)/riesa_top SPEF_CORNERS="SS FF TT"
 
@@ -182,7 +183,7 @@ $(TOP)/6_route.odb: $(TOP)/6_route.stamp
 # TOP ECO
 $(TOP)/7_eco.stamp: FORCE $(TOP)/6_route.odb $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl flow/pnr_load.tcl flow/pnr_reports.tcl flow/bands.tcl flow/tree_sdc.tcl flow/names.tcl \
-	  flow/top_timing.tcl $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) $(TOP)/6_route.odb,$(TOP_ECO_SETTINGS) $(TOOL_VERSIONS))
+	  flow/top_timing.tcl flow/crossing_guides.tcl $(TOP_SDC) $(TOP_TILE_SLOW) $(TOP_TILE_FAST) $(TOP)/6_route.odb,$(TOP_ECO_SETTINGS) $(TOOL_VERSIONS))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.stamp
 	rm -f $@ $(TOP)/7_eco_repaired.odb $(TOP)/7_eco_retry.odb
