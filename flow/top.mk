@@ -39,9 +39,12 @@ TOP_CONGESTION_ITERATIONS ?= 30
 # against 14,265 (run top-route-10), so it stays off.
 TOP_GLOBAL_ROUTE_ARGS ?=
 # Half width, in gcells, of the M7 guide band over the other tile for each
-# crossing (flow/crossing_guides.tcl). Five gcells of 0.57 um hold about 44
-# M7 tracks, enough to step past a strap pair of 1.57 um.
-TOP_CROSSING_GUIDE_WIDTH ?= 2
+# crossing (flow/crossing_guides.tcl), or empty to leave the crossings to the
+# global router. With bands of five gcells (about 44 M7 tracks) the first
+# detailed pass left 35,239 markers against 14,265 without them, 918 um of
+# wire on the M8 mesh and most markers on M6 to M8 (run top-route-11), so the
+# guides stay off until that is understood.
+TOP_CROSSING_GUIDE_WIDTH ?=
 # A detailed route iteration of the top takes 20 to 26 minutes at 4 threads.
 TOP_DETAILED_ROUTE_ITERATIONS ?= 64
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
