@@ -616,3 +616,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - not reached
      - n/a
      - Why the crossings avoid M7 over the tiles
+   * - top-route-10
+     - top
+     - detailed route with crossing guides and resistance-aware global route; stopped after the first pass (32,442 markers)
+     - 34.8 (after repair, estimate)
+     - n/a
+     - 9.3 (FF, estimate)
+     - 0
+     - 32,442 (pass 0)
+     - n/a
+     - Crossings guided over the tiles
+   * - top-route-11
+     - top
+     - detailed route with crossing guides; 91 markers after pass 18 (V7 and M8), then killed for memory (37.6 GB)
+     - 17.4 (after repair, estimate)
+     - n/a
+     - 8.5 (FF, estimate)
+     - 0
+     - 91 (pass 18)
+     - n/a
+     - Crossings guided over the tiles
