@@ -24,6 +24,7 @@ set_route_layers
 set_detailed_route_layers
 set failed [catch {tee -variable output [list detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]} message]
+clear_detailed_route_layers
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {![llength $pins]} {

@@ -122,6 +122,7 @@ if {$top && $::env(CROSSING_GUIDE_WIDTH) ne ""} {
 }
 set_detailed_route_layers
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+clear_detailed_route_layers
 set violations [route_violations $reports/${stage}_drc.rpt]
 puts "Detailed route violations: $violations"
 
