@@ -636,3 +636,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 91 (pass 18)
      - n/a
      - Crossings guided over the tiles
+   * - release-4
+     - tile
+     - whole sign-off (SIGNOFF PASS); ECO by one SLVT swap, no wire changed
+     - 31.6
+     - 0
+     - 6.6 (FF)
+     - 0
+     - 0
+     - 7,469
+     - Release run 4
+   * - release-4
+     - top
+     - whole sign-off (FAIL: slack on a stale pending row, clocks, routing, record; open: electrical), then slack and record PASS and clocks, routing and electrical open on a rerun
+     - 22.5
+     - 0
+     - 9.5 (FF)
+     - 0
+     - 0
+     - 3,978
+     - Release run 4
