@@ -1,7 +1,7 @@
 Riesa-LDPC design review
 ========================
 
-The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C13 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4, and the runs after the move found L5 and L6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C15 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4, and the runs after the move found L5 and L6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,16 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - serious
      - The tile's abstract blocks its whole outline on M1 to M6, and the top routes globally up to M8, which it leaves empty, and in detail up to M7. With both, 231 of the 492 south-tile output crossings run the whole height of the north tile on M7 in run top-route-9, and the rest still climb a channel or band, because the global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell taken before any net (its rule for a layer above a blockage, and the straps), so a detour is cheaper (run top-gr-1). Route guides that take each crossing straight over the tile (flow/crossing_guides.tcl) cut M3 and M5 wire by 66,000 um but left 91 V7 and M8 markers where the detailed router stepped onto the supply mesh (run top-route-11). They are off until the router is kept below M8. Still open.
      - runs top-route-8, top-route-9, top-gr-1, top-route-10 and top-route-11 (`scripts/crossing_routes.tcl` classes each crossing), sign-off `electrical` of the top
+   * - C14
+     - The tile's route stage leaves slew misses that only extraction shows. In run release-3 an AO22x1 drove an 83 um net at 333.6 ps against 320 ps, which the route stage had estimated at 14.4 fF and 191 ps, against 25.5 fF extracted, 1.77 times, so its 20% margin did not cover it, and the ECO's detailed route of the mended tile then failed in every session.
+     - moderate
+     - The ECO first swaps the driver of each slew miss to its SLVT twin, on the same footprint, and keeps the swap only if the misses fall and hold and setup keep their figures, so the tile keeps every wire.
+     - run release-4 (tile `electrical` passes, ECO with no wire changed)
+   * - C15
+     - The top's detailed router routes signal nets on the M8 supply mesh, which is above the top's routing range. Release-4 has 29 of lane 1's crossing inputs on M8 by the south band, and the guided crossings of run top-route-11 ended with their last markers on V7 and M8.
+     - serious
+     - An obstruction over the die on M8 while the detailed router runs, at the route stage and in the ECO (commit 199bc23). Not yet run.
+     - sign-off `routing` of the top in the next release run
    * - K1
      - Any channel word y with syndrome all ones keeps every message and decision toggling. Sending y = (a, ~a, a, ~a) and ~y alternately toggles the lane words about 75% and every message register at each reload, against 50% and about half with random codewords, so the virus is not the worst of its own family.
      - moderate
