@@ -21,13 +21,9 @@ set_route_layers
 # database goes to a new session, because a second detailed_route in the
 # same session kept the first one's markers and doubled them (run
 # release-2: 698 markers after 60% of the first pass, 1,396 in the second).
-# The M8 obstruction of the route stage stays off here. It turns the route
-# stage's wires on M8 into markers, and the detailed router then found no
-# path for one of them inside its box (DRT-0255 on g_lane[3].in_data[74],
-# run release-5).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set failed [catch {tee -variable output [list detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]} message]
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) {*}[detailed_route_layer_args]]} message]
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {![llength $pins]} {

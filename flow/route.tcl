@@ -25,7 +25,7 @@ if {$top} {
 }
 
 # GLOBAL ROUTE
-pin_access
+pin_access {*}[detailed_route_layer_args]
 tee -file $reports/${stage}_overflow.rpt [list global_route -verbose -allow_congestion \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/${stage}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
@@ -120,9 +120,9 @@ if {$top} {
 if {$top && $::env(CROSSING_GUIDE_WIDTH) ne ""} {
   guide_crossings $block $::env(CROSSING_GUIDE_WIDTH)
 }
-set_detailed_route_layers
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
-clear_detailed_route_layers
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  {*}[detailed_route_layer_args]
 set violations [route_violations $reports/${stage}_drc.rpt]
 puts "Detailed route violations: $violations"
 

@@ -16,24 +16,13 @@ proc set_route_layers {} {
   }
 }
 
-# The detailed router takes its layers from the same setting, but it still
-# stepped onto the guide layer, the M8 supply mesh (run release-4: 29 nets on
-# M8 by the south band). An obstruction over the die on that layer holds it
-# off for the detailed route only, and is removed before the database is
-# written.
-proc set_detailed_route_layers {} {
-  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-  if {$::env(GUIDE_LAYER) ne ""} {
-    set block [ord::get_db_block]
-    set layer [[[$block getDataBase] getTech] findLayer $::env(GUIDE_LAYER)]
-    set die [$block getDieArea]
-    set ::guide_layer_blockage [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  }
-}
-
-proc clear_detailed_route_layers {} {
-  if {[info exists ::guide_layer_blockage]} {
-    odb::dbObstruction_destroy $::guide_layer_blockage
-    unset ::guide_layer_blockage
-  }
+# The detailed router keeps the layer range that it is first loaded with,
+# which is at pin access, while the global route's range still reaches the
+# guide layer. So it put jogs of the lane crossings on the M8 supply mesh by
+# the south band (run release-5: 24 nets), also past an obstruction made
+# after that load. Pin access and the detailed route both take the signal
+# range explicitly.
+proc detailed_route_layer_args {} {
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+  return [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
