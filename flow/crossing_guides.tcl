@@ -58,9 +58,11 @@ proc guide_crossings {block half_width} {
     if {[$pin yMax] >= [$tile yMax]} {
       set edge_row [gcell_index $ys [dict get $grid step_y] [expr {[$tile yMax] - 1}]]
       set gap_row [expr {$edge_row + 1}]
+      set gap_rows [list $gap_row [expr {$gap_row + 2}]]
     } elseif {[$pin yMin] <= [$tile yMin]} {
       set edge_row [gcell_index $ys [dict get $grid step_y] [$tile yMin]]
       set gap_row [expr {$edge_row - 1}]
+      set gap_rows [list [expr {$gap_row - 2}] $gap_row]
     } else {
       error "crossing [$net getName] leaves its tile by a side edge"
     }
@@ -81,19 +83,27 @@ proc guide_crossings {block half_width} {
     set band [list [expr {max(0, $pin_column - $half_width)}] [expr {min($last_column, $pin_column + $half_width)}]]
 
     set guides {}
-    lappend guides [gcell_box $grid $pin_layer $pin_layer [list $pin_column $pin_column] [lsort -integer [list $edge_row $gap_row]]]
+    # The jogs and via stacks at both ends get three rows of gcells, away
+    # from the tiles, so that neighbouring crossings can pass each other on
+    # M6 and need no step on M8 (run top-route-11).
+    lappend guides [gcell_box $grid $pin_layer $pin_layer [list $pin_column $pin_column] \
+      [list [expr {min($edge_row, [lindex $gap_rows 0])}] [expr {max($edge_row, [lindex $gap_rows 1])}]]]
     set stack [lrange {M1 M2 M3 M4 M5 M6 M7} [lsearch {M1 M2 M3 M4 M5 M6 M7} $pin_layer] end]
     foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
-      lappend guides [gcell_box $grid $lower $upper [list $pin_column $pin_column] [list $gap_row $gap_row]]
+      lappend guides [gcell_box $grid $lower $upper [list $pin_column $pin_column] $gap_rows]
     }
-    lappend guides [gcell_box $grid M6 M6 $band [list $gap_row $gap_row]]
-    lappend guides [gcell_box $grid M6 M7 $band [list $gap_row $gap_row]]
-    lappend guides [gcell_box $grid M7 M7 $band [lsort -integer [list $gap_row $far_row]]]
+    lappend guides [gcell_box $grid M6 M6 $band $gap_rows]
+    lappend guides [gcell_box $grid M6 M7 $band $gap_rows]
+    set direction [expr {$far_row >= $gap_row ? 1 : -1}]
+    set last_row [expr {[llength $ys] - 1}]
+    set far_end [expr {max(0, min($last_row, $far_row + 2 * $direction))}]
+    lappend guides [gcell_box $grid M7 M7 $band [lsort -integer [list $gap_row $far_end]]]
     foreach cell $cells {
       lassign $cell cell_column cell_row
       set jog [list [expr {min([lindex $band 0], $cell_column)}] [expr {max([lindex $band 1], $cell_column)}]]
-      lappend guides [gcell_box $grid M6 M7 $band [list $cell_row $cell_row]]
-      lappend guides [gcell_box $grid M6 M6 $jog [list $cell_row $cell_row]]
+      set end_rows [lsort -integer [list $cell_row [expr {max(0, min($last_row, $cell_row + 2 * $direction))}]]]
+      lappend guides [gcell_box $grid M6 M7 $band $end_rows]
+      lappend guides [gcell_box $grid M6 M6 $jog $end_rows]
       foreach lower {M5 M4 M3 M2 M1} upper {M6 M5 M4 M3 M2} {
         lappend guides [gcell_box $grid $lower $upper [list $cell_column $cell_column] [list $cell_row $cell_row]]
       }
