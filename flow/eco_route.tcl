@@ -23,7 +23,7 @@ set_route_layers
 # release-2: 698 markers after 60% of the first pass, 1,396 in the second).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set failed [catch {tee -variable output [list detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) {*}[detailed_route_layer_args]]} message]
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]} message]
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
   if {![llength $pins]} {

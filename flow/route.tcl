@@ -15,7 +15,6 @@ set stage [file rootname [file tail $::env(OUT_DB)]]
 file mkdir $reports
 
 set_dont_use $::env(DONT_USE)
-set_route_layers
 
 # PROPAGATED CLOCKS
 estimate_parasitics -placement
@@ -25,7 +24,14 @@ if {$top} {
 }
 
 # GLOBAL ROUTE
-pin_access {*}[detailed_route_layer_args]
+# The detailed router keeps the layer range that it is loaded with, which
+# happens at pin access, so it is loaded with the detailed route's range
+# before the global route's range is widened to the guide layer. Loaded with
+# the guide layer, it put jogs of the lane crossings on the M8 supply mesh by
+# the south band (run release-5: 24 nets).
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+pin_access
+set_route_layers
 tee -file $reports/${stage}_overflow.rpt [list global_route -verbose -allow_congestion \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/${stage}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
@@ -121,8 +127,7 @@ if {$top && $::env(CROSSING_GUIDE_WIDTH) ne ""} {
   guide_crossings $block $::env(CROSSING_GUIDE_WIDTH)
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-  {*}[detailed_route_layer_args]
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 set violations [route_violations $reports/${stage}_drc.rpt]
 puts "Detailed route violations: $violations"
 

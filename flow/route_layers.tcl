@@ -15,14 +15,3 @@ proc set_route_layers {} {
     set_global_routing_layer_adjustment $::env(GUIDE_LAYER) 1.0
   }
 }
-
-# The detailed router keeps the layer range that it is first loaded with,
-# which is at pin access, while the global route's range still reaches the
-# guide layer. So it put jogs of the lane crossings on the M8 supply mesh by
-# the south band (run release-5: 24 nets), also past an obstruction made
-# after that load. Pin access and the detailed route both take the signal
-# range explicitly.
-proc detailed_route_layer_args {} {
-  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-  return [list -bottom_routing_layer $bottom -top_routing_layer $top]
-}
