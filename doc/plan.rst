@@ -289,7 +289,7 @@ The skew bar is 5% of the period (44.4 ps) at every corner. The tile's own tree 
      - Port budgets count from the mean arrival, and the sign-off allows each port register 5% of the period from it. Holding all registers of the clock to that spread keeps every one inside.
    * - Top register against the tile registers it meets
      - 44.4 ps flat skew at SS and FF
-     - The window above, for every register whose path reaches a tile pin through logic (lane input and output registers, reset tree, lane statistics and scan chain ends).
+     - The window above, for every register whose path reaches a tile pin through logic (lane input and output registers, reset tree, lane statistics and scan chain ends). `scripts/check_clock.py` judges the lane input and output registers against the tile registers behind the `in_*` and the `out_*` pins, which the tile's own timing gives, and not against the whole tile tree.
 
 Note that the derates still cost about 10% of the clock path that two registers do not share. Past the column's branch point a lane register and its tile share nothing, about 320 ps at SS on each side, so these paths carry about 32 ps of derate cost beyond the 25 ps setup uncertainty. Paths that meet only at the root, such as the snapshot request from the register file to the lanes, carry about 50 ps.
 
@@ -368,6 +368,8 @@ Routing moved the first form of the structure away from these figures (run relea
      - 44.4
 
 The tile's own tree spans 46 ps at SS (its registers at the pin plus 202.2 to 248.2 ps), so a lane register can meet every register of its tile within 44.4 ps only if the tile's spread shrinks. The lane skew figure above compares each lane register with all of its tile's registers, not only those that it meets.
+
+The check now takes the tile registers that each lane register meets from the tile's own timing (its final netlist and parasitics): the 146 registers behind the `in_*` pins at the pin plus about 218 to 246 ps at SS, and the 123 behind the `out_*` pins at the pin plus about 222 to 264 ps. Run again on the release-5 databases it gives 51.4 to 54.5 ps for the lane input registers and 73.3 to 81.0 ps for the lane output registers at SS (45.6 to 47.6 and 51.2 to 58.5 ps at FF). The lane output registers are clocked about 30 ps before the tile registers that feed them, because the taps aim every top register at the middle of the whole tile tree while the tile's output registers lie at its late end. Aiming each band's taps at the tile registers that it meets is the next change to the tree.
 
 Tile floorplan
 --------------

@@ -181,12 +181,42 @@ if {[sta::worst_slack -corner fast -min] >= $hold_floor && [sta::worst_slack -co
 # Repair judges slew on its own estimates, which miss the coupling of the
 # extracted wires (run top-eco-1: 24 misses found of 326, the register
 # file's read chain at 571 ps behind an INVx1). So the driver of every net
-# that misses on the extracted parasitics first takes the next drive
-# strength of its own cell and flavour, a round at a time.
-proc size_slew_drivers {block rounds} {
+# that misses on the extracted parasitics, or comes within repair's slew
+# margin of the limit, first takes the next drive strength of its own cell
+# and flavour, a round at a time. Repair buffered such near misses instead,
+# and legalization moved the buffers far enough to leave the read chain
+# worse (run release-5: 16 pins over after the ECO, 2 before it).
+proc slew_limit {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $line -> limit]} {
+      return $limit
+    }
+  }
+  error "no slew limit in the max slew report"
+}
+
+proc slew_near_misses {limit margin} {
+  set floor [expr {$limit * (1.0 - $margin / 100.0)}]
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $floor} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc size_slew_drivers {block rounds margin} {
+  set limit [slew_limit]
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers {}
-    foreach name [slew_violators] {
+    set near [slew_near_misses $limit $margin]
+    foreach name $near {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} continue
       set net [get_nets -quiet -of_objects $pin]
@@ -226,7 +256,7 @@ proc size_slew_drivers {block rounds} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $next 0]]
       incr sized
     }
-    puts "ECO: slew round $round sized $sized of [dict size $drivers] drivers, [sta::max_slew_violation_count] slew violations left"
+    puts "ECO: slew round $round sized $sized of [dict size $drivers] drivers of [llength $near] pins within $margin% of the slew limit, [sta::max_slew_violation_count] slew violations left"
     if {!$sized} break
   }
 }
@@ -260,7 +290,7 @@ global_route -start_incremental
 if {$top} {
   hold_crossings $block 1
 }
-size_slew_drivers $block 3
+size_slew_drivers $block 3 $::env(SLEW_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {$::env(REPAIR_TIMING)} {
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) {*}[expr {$top ? $::env(SETUP_REPAIR_ARGS) : ""}]

@@ -75,17 +75,23 @@ def clock_tree_paths(path, pin):
 
 
 # TIMER
-def run_sta(args, corner, libraries, spef, out):
-    arrivals = os.path.join(out, f"arrivals_{corner}.txt")
-    log = os.path.join(out, f"clock_tree_{corner}.log")
-    for path in [args.sdc, spef] + args.netlist + libraries:
+def run_sta(args, corner, libraries, spef, out, design=None, netlists=None, sdc=None, clocks=None, macro_pins=None,
+            port_groups=(), name="clock_tree"):
+    design = design or args.design
+    netlists = netlists or args.netlist
+    sdc = sdc or args.sdc
+    clocks = clocks or args.clock
+    macro_pins = args.macro_pin if macro_pins is None else macro_pins
+    arrivals = os.path.join(out, f"{name}_arrivals_{corner}.txt" if name != "clock_tree" else f"arrivals_{corner}.txt")
+    log = os.path.join(out, f"{name}_{corner}.log")
+    for path in [sdc, spef] + netlists + libraries:
         if not os.path.exists(path):
             raise CheckError(f"no file {path}")
     if os.path.exists(arrivals):
         os.remove(arrivals)
-    environment = dict(os.environ, DESIGN=args.design, NETLISTS=" ".join(args.netlist), SDC=args.sdc, SPEF=spef,
-                       LIBS=" ".join(libraries), CLOCKS=" ".join(args.clock), CORNER=corner, ARRIVALS=arrivals,
-                       MACRO_CLOCK_PINS=" ".join(args.macro_pin))
+    environment = dict(os.environ, DESIGN=design, NETLISTS=" ".join(netlists), SDC=sdc, SPEF=spef,
+                       LIBS=" ".join(libraries), CLOCKS=" ".join(clocks), CORNER=corner, ARRIVALS=arrivals,
+                       MACRO_CLOCK_PINS=" ".join(macro_pins), PORT_GROUPS=" ".join(port_groups))
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree.tcl")
     command = [args.sta, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", script]
     with open(log, "w") as file:
@@ -101,7 +107,8 @@ def run_sta(args, corner, libraries, spef, out):
 def read_arrivals(path):
     if not os.path.exists(path):
         raise CheckError(f"sta wrote no {path}")
-    data = {"periods": {}, "registers": {}, "macros": [], "unannotated": None, "spef_warnings": None}
+    data = {"periods": {}, "registers": {}, "macros": [], "port_registers": {}, "unannotated": None,
+            "spef_warnings": None}
     ended = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -115,6 +122,8 @@ def read_arrivals(path):
             data["periods"][words[1]] = float(words[2])
         elif words[:1] == ["register"] and len(words) == 6:
             data["registers"].setdefault(words[1], []).append((words[2], float(words[3]), float(words[4]), words[5]))
+        elif words[:1] == ["port_register"] and len(words) == 3:
+            data["port_registers"].setdefault(words[1], set()).add(words[2])
         elif words[:1] == ["macro"] and len(words) == 5:
             data["macros"].append((words[1], words[2], float(words[3]), float(words[4])))
         elif words == ["end"]:
@@ -161,7 +170,14 @@ def judge_clock(report, level, corner, clock, period, registers):
                      f"at most {GROUP_SKEW_MAX_PS:.0f} ps")
 
 
-def judge_lanes(report, level, corner, period, registers, macros, latency):
+# A lane input register meets the tile registers behind the tile's in_*
+# pins, and a lane output register those that drive its out_* pins, so each
+# is judged against the arrivals of those registers alone: the tile pin's
+# arrival plus their arrival in the tile's own timing.
+LANE_PORT_GROUP = {"input": "in", "output": "out"}
+
+
+def judge_lanes(report, level, corner, period, registers, macros, latency, block):
     tiles = {}
     for clocks, pin, late, early in macros:
         match = LANE_TILE.match(pin.replace("\\", ""))
@@ -177,28 +193,39 @@ def judge_lanes(report, level, corner, period, registers, macros, latency):
                  f"{len(pins)} tile clock pins, min {min(pins):.1f}, mean {statistics.mean(pins):.1f}, "
                  f"max {max(pins):.1f} ps; with the tile's {inside_early:.1f} to {inside_late:.1f} ps inside, the "
                  f"latest tile register at {max(pins) + inside_late:.1f} ps, at most {limit:.0f} ps")
+    arrivals = {pin: (late, early) for items in block["registers"].values() for pin, late, early, _ in items}
+    windows = {}
+    for kind, group in LANE_PORT_GROUP.items():
+        members = block["port_registers"].get(group, set())
+        missing = [pin for pin in members if pin not in arrivals]
+        if not members or missing:
+            raise CheckError(f"block port group {group}: {len(members)} registers, {len(missing)} without arrival")
+        windows[kind] = (min(arrivals[pin][1] for pin in members), max(arrivals[pin][0] for pin in members),
+                         len(members))
     lanes = {}
     for pin, late, early, _ in registers:
         match = LANE_REGISTER.match(pin.replace("\\", ""))
         if match:
-            lanes.setdefault(int(match.group(1)), []).append((late, early))
+            lanes.setdefault((int(match.group(1)), match.group(2)), []).append((late, early))
     skew_max = SKEW_SHARE * period
-    for lane in sorted(set(tiles) | set(lanes)):
-        if lane not in tiles or lane not in lanes:
-            report.check(f"{corner} clk lane {lane}", False, "lane registers or tile clock pin missing")
-            continue
-        pin_late, pin_early = tiles[lane]
-        inside = (pin_early + inside_early, pin_late + inside_late)
-        # A lane register meets tile registers, never the other lane
-        # registers, so the skew runs between the two groups and the spread
-        # of either group alone does not count.
-        lane_early = min(early for _, early in lanes[lane])
-        lane_late = max(late for late, _ in lanes[lane])
-        against = max(lane_late - inside[0], inside[1] - lane_early)
-        report.check(f"{corner} clk lane {lane}", against <= skew_max,
-                     f"{len(lanes[lane])} lane registers at {lane_early:.1f} to {lane_late:.1f} ps, "
-                     f"tile registers at {inside[0]:.1f} to {inside[1]:.1f} ps, "
-                     f"skew {against:.1f}, at most {skew_max:.1f} ps")
+    for lane in sorted(set(tiles) | {lane for lane, _ in lanes}):
+        for kind in LANE_PORT_GROUP:
+            name = f"{corner} clk lane {lane} {kind}"
+            if lane not in tiles or (lane, kind) not in lanes:
+                report.check(name, False, "lane registers or tile clock pin missing")
+                continue
+            pin_late, pin_early = tiles[lane]
+            block_early, block_late, count = windows[kind]
+            inside = (pin_early + block_early, pin_late + block_late)
+            # The skew runs between the lane registers and the tile registers
+            # that they meet. The spread of either group alone does not count.
+            lane_early = min(early for _, early in lanes[(lane, kind)])
+            lane_late = max(late for late, _ in lanes[(lane, kind)])
+            against = max(lane_late - inside[0], inside[1] - lane_early)
+            report.check(name, against <= skew_max,
+                         f"{len(lanes[(lane, kind)])} lane registers at {lane_early:.1f} to {lane_late:.1f} ps, "
+                         f"the {count} tile registers at its {LANE_PORT_GROUP[kind]}_* pins at {inside[0]:.1f} "
+                         f"to {inside[1]:.1f} ps, skew {against:.1f}, at most {skew_max:.1f} ps")
 
 
 def main():
@@ -212,6 +239,10 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--macro-pin", action="append", default=[], help="CELL/PIN of a block's clock pin")
     parser.add_argument("--macro-model", action="append", default=[], help="CORNER:PATH of the block's Liberty view")
+    parser.add_argument("--block-design", help="the block's module, for its own timing")
+    parser.add_argument("--block-netlist", action="append", default=[])
+    parser.add_argument("--block-sdc")
+    parser.add_argument("--block-spef", action="append", default=[], help="CORNER:PATH of the block's parasitics")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -224,6 +255,9 @@ def main():
         spefs = pairs(args.spef, "--spef")
         libraries = pairs(args.liberty, "--liberty")
         models = pairs(args.macro_model, "--macro-model")
+        block_spefs = pairs(args.block_spef, "--block-spef")
+        if args.macro_pin and not (args.block_design and args.block_netlist and args.block_sdc):
+            raise CheckError("a block clock pin needs the block's design, netlist, constraints and parasitics")
         print(f"{args.design}: mode func, propagated clocks, derates removed, corners {', '.join(spefs)}")
         for corner, spef in spefs.items():
             if len(spef) != 1 or corner not in libraries:
@@ -241,8 +275,14 @@ def main():
                     raise CheckError(f"sta gave no registers of {clock} at {corner}")
                 judge_clock(report, args.level, corner, clock, data["periods"][clock], data["registers"][clock])
             if args.macro_pin:
+                if len(block_spefs.get(corner, [])) != 1:
+                    raise CheckError(f"one block SPEF at {corner} is needed")
+                block = run_sta(args, corner, libraries[corner], block_spefs[corner][0], args.out,
+                                design=args.block_design, netlists=args.block_netlist, sdc=args.block_sdc,
+                                clocks=["clk"], macro_pins=[], port_groups=sorted(set(LANE_PORT_GROUP.values())),
+                                name="block")
                 judge_lanes(report, args.level, corner, data["periods"]["clk"], data["registers"]["clk"],
-                            data["macros"], latency)
+                            data["macros"], latency, block)
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         print(f"FAIL clock tree: {error}")
         return 1

@@ -116,6 +116,8 @@ check-clock-top:
 	  --sdc constraints/riesa_top/func.sdc --spef SS:$(TOP_CHECK_SPEF_SS) --spef FF:$(TOP_CHECK_SPEF_FF) \
 	  $(clock_liberty) --clock clk --clock reg_clk --macro-pin riesa_tile/clk \
 	  --macro-model SS:$(TILE_LIB_SLOW) --macro-model FF:$(TILE_LIB_FAST) \
+	  --block-design riesa_tile --block-netlist $(TILE_CHECK_NETLIST) --block-sdc constraints/riesa_tile/func.sdc \
+	  --block-spef SS:$(TILE_CHECK_SPEF_SS) --block-spef FF:$(TILE_CHECK_SPEF_FF) \
 	  --sta $(STA) --threads $(THREADS) --out $(OWN)/clock_top | tee $(OWN)/clock_top.log
 
 # One branch of the case drives its three registers through a 1.6 kohm, 60 fF wire.

@@ -125,6 +125,7 @@ proc gate_group {pin} {
 # timer, so blocks are kept apart from the registers.
 set macro_cells [lmap macro_pin $::env(MACRO_CLOCK_PINS) {lindex [split $macro_pin /] 0}]
 set out [open $::env(ARRIVALS) w]
+set register_pins {}
 puts $out "corner $::env(CORNER)"
 puts $out "unannotated_drivers [dict size $unannotated]"
 puts $out "spef_warnings $spef_warnings"
@@ -146,6 +147,40 @@ foreach clock $::env(CLOCKS) {
       fail "no arrival at [get_full_name $pin]"
     }
     puts $out [format "register %s %s %.3f %.3f %s" $clock [get_full_name $pin] $late $early [gate_group $pin]]
+    dict set ::register_pins [get_full_name $pin] 1
+  }
+}
+
+# PORT REGISTERS
+# Registers behind each group of data ports (in_* and so on): those that an
+# input port reaches and those that drive an output port. The top judges its
+# lane registers against the registers of the block port group that they
+# meet.
+foreach group $::env(PORT_GROUPS) {
+  set ports [get_ports -quiet ${group}_*]
+  if {![llength $ports]} {
+    fail "no ports ${group}_*"
+  }
+  set inputs [get_ports -quiet ${group}_* -filter "direction == input"]
+  set outputs [get_ports -quiet ${group}_* -filter "direction == output"]
+  set cells {}
+  if {[llength $inputs]} {
+    set cells [concat $cells [get_fanout -from $inputs -endpoints_only -only_cells -flat]]
+  }
+  if {[llength $outputs]} {
+    set cells [concat $cells [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  }
+  set count 0
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[dict exists $::register_pins [get_full_name $pin]]} {
+        puts $out [format "port_register %s %s" $group [get_full_name $pin]]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    fail "no register behind the ports ${group}_*"
   }
 }
 
