@@ -10,6 +10,7 @@ TILE_CHECK_DEF ?= $(TILE)/final.def
 TOP_CHECK_DEF ?= $(TOP)/final.def
 TILE_CHECK_SPEF_SS ?= $(TILE)/riesa_tile_SS.spef
 TILE_CHECK_SPEF_FF ?= $(TILE)/riesa_tile_FF.spef
+TILE_CHECK_MODEL_SDC ?= $(TILE)/model.sdc
 TOP_CHECK_SPEF_SS ?= $(TOP)/riesa_top_SS.spef
 TOP_CHECK_SPEF_FF ?= $(TOP)/riesa_top_FF.spef
 TILE_CHECK_CHAINS ?= $(TILE)/scan_chains.txt
@@ -116,7 +117,7 @@ check-clock-top:
 	  --sdc constraints/riesa_top/func.sdc --spef SS:$(TOP_CHECK_SPEF_SS) --spef FF:$(TOP_CHECK_SPEF_FF) \
 	  $(clock_liberty) --clock clk --clock reg_clk --macro-pin riesa_tile/clk \
 	  --macro-model SS:$(TILE_LIB_SLOW) --macro-model FF:$(TILE_LIB_FAST) \
-	  --block-design riesa_tile --block-netlist $(TILE_CHECK_NETLIST) --block-sdc constraints/riesa_tile/func.sdc \
+	  --block-design riesa_tile --block-netlist $(TILE_CHECK_NETLIST) --block-sdc $(TILE_CHECK_MODEL_SDC) \
 	  --block-spef SS:$(TILE_CHECK_SPEF_SS) --block-spef FF:$(TILE_CHECK_SPEF_FF) \
 	  --sta $(STA) --threads $(THREADS) --out $(OWN)/clock_top | tee $(OWN)/clock_top.log
 
@@ -134,8 +135,6 @@ check-clock-fails:
 # from its final netlist and parasitics with the constraints that wrote them.
 # The figures of every pin go to model_SS.tsv and model_FF.tsv.
 .PHONY: check-model-tile check-model-fails
-
-TILE_CHECK_MODEL_SDC ?= $(TILE)/model.sdc
 
 check-model-tile:
 	@mkdir -p $(OWN)
