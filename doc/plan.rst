@@ -369,7 +369,7 @@ Routing moved the first form of the structure away from these figures (run relea
 
 The tile's own tree spans 46 ps at SS (its registers at the pin plus 202.2 to 248.2 ps), so a lane register can meet every register of its tile within 44.4 ps only if the tile's spread shrinks. The lane skew figure above compares each lane register with all of its tile's registers, not only those that it meets.
 
-The check now takes the tile registers that each lane register meets from the tile's own timing (its final netlist and parasitics): the 146 registers behind the `in_*` pins at the pin plus about 218 to 246 ps at SS, and the 123 behind the `out_*` pins at the pin plus about 222 to 264 ps. Run again on the release-5 databases it gives 51.4 to 54.5 ps for the lane input registers and 73.3 to 81.0 ps for the lane output registers at SS (45.6 to 47.6 and 51.2 to 58.5 ps at FF). The lane output registers are clocked about 30 ps before the tile registers that feed them, because the taps aim every top register at the middle of the whole tile tree while the tile's output registers lie at its late end. Aiming each band's taps at the tile registers that it meets is the next change to the tree.
+The check now takes the tile registers that each lane register meets from the tile's own timing (its final netlist and parasitics, with the constraints that wrote its views): the 146 registers behind the `in_*` pins at the pin plus about 194 to 221 ps at SS, and the 123 behind the `out_*` pins at the pin plus about 199 to 239 ps. Run again on the release-5 databases, the lane input registers pass (37.4 to 43.5 ps at SS, 35.5 to 37.4 ps at FF) and the lane output registers miss (47.6 to 55.2 ps at SS, 41.1 to 48.4 ps at FF). The north band's taps were on the aim at placement (lane output registers 492.5 to 528.5 ps with the aim at 501 ps) and came out about 15 ps earlier than the tile registers that feed them once routed, since the top's long clock paths shrink more than the tile pins' under the routed wires (the tile pins by 20 ps, the lane output registers by about 43 ps). The tree is balanced on M5 wire estimates, and balancing on estimates that match the routed clock layers is the next change to it.
 
 Tile floorplan
 --------------
