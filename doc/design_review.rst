@@ -1,7 +1,7 @@
 Riesa-LDPC design review
 ========================
 
-The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C17 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4, and the runs after the move found L5 and L6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C18 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4, and the runs after the move found L5 and L6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +160,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - C15
      - The top's detailed router routes signal nets on the M8 supply mesh, which is above the top's routing range. Release-4 has 29 of lane 1's crossing inputs on M8 by the south band, and the guided crossings of run top-route-11 ended with their last markers on V7 and M8.
      - serious
-     - An obstruction over the die on M8 while the detailed router runs (commit 199bc23). In run release-5 the route stage still left 24 nets on M8, and in the ECO the obstruction turned those wires into markers that the router could not clear (DRT-0255), so the ECO now routes without it. Still open.
-     - run release-5, sign-off `routing` of the top
+     - The detailed router takes its layer range once, when it is first loaded, which is at pin access before the global route, and the global route's range then reached up to M8. So an obstruction on M8 made later (commit 199bc23) had no effect, and release-5 still left 24 nets on M8. Pin access now runs with the detailed route's range, M2 to M7, before the global route's range is widened (commit 3c5a63a), and the obstruction is gone. The detailed route of run top-route-13 put no wire on M8 in any pass.
+     - runs release-5 and top-route-13, run release-6 (sign-off `routing` of the top)
    * - C16
      - The top's clock structure meets its bars at placement and misses them once routed. In run release-4 the tile pins arrived over 43 ps at SS against 3 ps at placement, and the lane registers lay up to 87.1 ps from their tile's registers against 44.4 ps. Each tile pin hung on 65 um of M3 from its branch buffer, since a net that clocks a pin directly takes the signal layers, and saw 83 to 140 ps of slew, which the tile's view does not model. Two trunk nets of 130 um in the row gap differed by 20 ps a stage once routed.
      - serious
@@ -172,6 +172,11 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - moderate
      - The top's repair takes a fanout bound of 32 from placement on (run top-place-1: 979 buffers against 562, no data net over 32 loads).
      - run top-place-1, run release-5 (no scan enable pin over the limit in sign-off `electrical`)
+   * - C18
+     - The top's ECO mends a slew miss on extracted wires by sizing its driver, but repair then buffers the near misses that its own margin finds. In run release-5 it put 10 buffers on the register file's read chain from lane 1's statistics, legalization moved them along the west band, and the rerouted chain missed the limit on 16 pins (worst 515.0 ps) where 2 had missed before the ECO.
+     - moderate
+     - The ECO sizes the driver of every pin within repair's slew margin of the limit on the extracted wires, not only of the misses, before repair runs (commit 60bf819).
+     - run release-6 (sign-off `electrical` of the top)
    * - K1
      - Any channel word y with syndrome all ones keeps every message and decision toggling. Sending y = (a, ~a, a, ~a) and ~y alternately toggles the lane words about 75% and every message register at each reload, against 50% and about half with random codewords, so the virus is not the worst of its own family.
      - moderate

@@ -706,3 +706,13 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 0
      - 4,120
      - Release run 5
+   * - top-route-13
+     - top
+     - detailed route of release-5's tree with the router loaded in M2 to M7 and the second crossing guides; stalled at 288 markers on M6 and M7 and stopped by the kernel in pass 8 (no M8 wire in any pass)
+     - 12.4 (global route)
+     - 0
+     - n/a
+     - 0
+     - 288 (pass 7)
+     - n/a
+     - Detailed route layer range, and the second form of the crossing guides
