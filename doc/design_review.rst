@@ -150,8 +150,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - C13
      - The crossings do not take M7 over the other tile. Of the 480 south-tile outputs of run release-2, 399 ran their 130 um on M3 or M5, in the 1.08 um strip along each tile's east edge that the tile's abstract left open and in the channels, and reached the north band with up to 538 ps of slew. The global router had counted M7 over the tiles as blocked, because it copies a macro's blockage onto the top layer of its range when the macro blocks the layer below.
      - serious
-     - The tile's abstract blocks its whole outline on M1 to M6, and the top routes globally up to M8, which it leaves empty, and in detail up to M7. With both, 231 of the 492 south-tile output crossings run the whole height of the north tile on M7 in run top-route-9, and the rest still climb a channel or band, because the global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell taken before any net (its rule for a layer above a blockage, and the straps), so a detour is cheaper (run top-gr-1). Route guides that take each crossing straight over the tile (flow/crossing_guides.tcl) cut M3 and M5 wire by 66,000 um but left 91 V7 and M8 markers where the detailed router stepped onto the supply mesh (run top-route-11). They are off until the router is kept below M8. Still open.
-     - runs top-route-8, top-route-9, top-gr-1, top-route-10 and top-route-11 (`scripts/crossing_routes.tcl` classes each crossing), sign-off `electrical` of the top
+     - The tile's abstract blocks its whole outline on M1 to M6, and the top routes globally up to M8, which it leaves empty, and in detail up to M7. With both, 231 of the 492 south-tile output crossings run the whole height of the north tile on M7 in run top-route-9, and the rest still climb a channel or band, because the global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell taken before any net (its rule for a layer above a blockage, and the straps), so a detour is cheaper (run top-gr-1). Route guides that take each crossing straight over the tile (flow/crossing_guides.tcl) cut M3 and M5 wire by 66,000 um but left 91 V7 and M8 markers where the detailed router stepped onto the supply mesh (run top-route-11). With the router kept below M8 (row C15), a second form of the guides with three rows of gcells at each end stalled at 288 markers on M6 and M7 (run top-route-13), so the guides stay off. Still open.
+     - runs top-route-8, top-route-9, top-gr-1, top-route-10, top-route-11 and top-route-13 (`scripts/crossing_routes.tcl` classes each crossing), sign-off `electrical` of the top
    * - C14
      - The tile's route stage leaves slew misses that only extraction shows. In run release-3 an AO22x1 drove an 83 um net at 333.6 ps against 320 ps, which the route stage had estimated at 14.4 fF and 191 ps, against 25.5 fF extracted, 1.77 times, so its 20% margin did not cover it, and the ECO's detailed route of the mended tile then failed in every session.
      - moderate
