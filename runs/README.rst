@@ -716,3 +716,13 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 288 (pass 7)
      - n/a
      - Detailed route layer range, and the second form of the crossing guides
+   * - traffic-4
+     - both
+     - instance power and IR maps of four traffics on the release-5 netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - virus 519.1 mW for the die; with the tiles 3.197% VDD and 3.103% VSS at 1.25 times
+     - see runs/power_traffic_4.rst
