@@ -72,7 +72,7 @@ The sign-off's `power` check gives 52.60 mW for the tile and 446.3 mW for the di
      - 52.60
      - 61.45
 
-Why the two differ was not traced. The project's own IR maps (`make ir-tile ir-top`) take the sign-off's instance power, so they carry the lower figure.
+The ungated clock buffers (`clkbuf_regs_0_clk`, `clkbuf_leaf_*`) draw the same power in both to six digits, so the two share parasitics, corner and clock, and differ in the activity of everything else. Where the sign-off's activity comes from was not traced. The project's own IR maps (`make ir-tile ir-top`) take the sign-off's instance power, so they carry the lower figure.
 
 IR drop
 -------
