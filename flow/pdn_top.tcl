@@ -125,12 +125,15 @@ pdngen
 # there the rails and the two-cut stacks drop more than the mesh does. A
 # short strap half a pitch east of each regular one feeds the rows within
 # 2.2 um of the band's top from the nearest M8 strap of its supply. It copies
-# its neighbour's stacks and V7 array and ends below the south tiles, so it
-# takes no M7 track over a tile. pdngen cannot bound a strap to a band, which
-# is why the shapes are added here. A stack's copy takes its M5 and M6
-# patches too, without which the two vias on each of those layers leave a
-# cross-shaped landing that the rule against bends refuses (294 markers each
-# on M5 and M6 in run release-2).
+# its neighbour's stacks and V7 array and ends at its highest stack, in the
+# 1.08 um without rows below the south tiles. There a crossing can step onto
+# its track on M6 before it enters a tile, where M6 is blocked. Run to the
+# tile's edge, the strap left that step only M8 (release-5: 24 nets) or no
+# way at all (release-6: the detailed route stalled at 32 markers). pdngen
+# cannot bound a strap to a band, which is why the shapes are added here. A
+# stack's copy takes its M5 and M6 patches too, without which the two vias on
+# each of those layers leave a cross-shaped landing that the rule against
+# bends refuses (294 markers each on M5 and M6 in run release-2).
 set band_top [[[$block findInst "g_lane\\\[0\\\].u_tile"] getBBox] yMin]
 set rows_bottom [expr {$band_top - round(2.2 * $dbu)}]
 set half_pitch [expr {round($m7_pitch / 2 * $dbu)}]
@@ -199,6 +202,7 @@ foreach strap $band_straps {
     lappend copies $mesh_via
   }
   set bottom $band_top
+  set top 0
   set patched {}
   foreach box $copies {
     lassign [$box getViaXY] x y
@@ -212,11 +216,12 @@ foreach strap $band_straps {
       lappend patched $point
     }
     set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
     if {[[[$box getBlockVia] getBottomLayer] getName] eq "M2"} {
       incr stacks
     }
   }
-  odb::dbSBox_create $swire $m7_layer $new_xmin $bottom $new_xmax $band_top STRIPE
+  odb::dbSBox_create $swire $m7_layer $new_xmin $bottom $new_xmax [expr {min($top, $band_top)}] STRIPE
   lappend occupied [list $swire $new_xmin $new_xmax]
   incr added
 }
