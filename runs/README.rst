@@ -726,3 +726,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - n/a
      - virus 519.1 mW for the die; with the tiles 3.197% VDD and 3.103% VSS at 1.25 times
      - see runs/power_traffic_4.rst
+   * - release-6
+     - tile
+     - whole sign-off (SIGNOFF PASS); the same tile as release-4 and release-5
+     - 31.6
+     - 0
+     - 6.6 (FF)
+     - 0
+     - 0
+     - 7,469
+     - Release run 6
+   * - release-6
+     - top
+     - detailed route without M8 stalled at 32 markers and was stopped by the kernel in pass 14; no database
+     - 12.4 (global route)
+     - 0
+     - n/a
+     - 0
+     - 32 (pass 13)
+     - n/a
+     - Release run 6
