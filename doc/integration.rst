@@ -337,68 +337,76 @@ The block has one supply, VDD, with its return VSS. Both enter through bumps of 
      - VSS
      - VDD
 
-The power is that of the sign-off's power check at TT (0.7 V) on the testbench's `workload` run, which is the power virus. The rail current is the power over the 0.7 V supply, and VDD and VSS carry the same current.
+The power below comes from two sources at TT (0.7 V). The sign-off's power check takes the testbench's `workload` run, which is the power virus. The gate-level run (`make traffic-power`, run traffic-4) simulates the final netlists of both levels with each traffic for 400 cycles of steady traffic and gives every instance its power. It reads 16.8% more than the sign-off for the same virus, in every unit, and is the figure that the package plan should take. The rail current is the power over the 0.7 V supply, and VDD and VSS carry the same current.
 
 .. list-table:: Power at TT
    :header-rows: 1
 
    * - Load
-     - Power
-     - Current a rail
-     - Run
+     - Sign-off (release-5)
+     - Gate level (traffic-4)
+     - Current a rail, gate level
    * - one tile at the virus
-     - 52.53 mW (10.0 mW of it in the clock tree)
-     - 75.0 mA
-     - release-2
+     - 52.60 mW
+     - 61.47 mW (10.1 mW of it in the clock tree)
+     - 87.8 mA
    * - the top's own cells at the virus
-     - 25.9 mW
-     - 37.0 mA
-     - release-2
+     - not reported apart
+     - 27.6 mW
+     - 39.5 mA
    * - the block at the virus
-     - 446.1 mW
-     - 637 mA, 19.3 mA a bump
-     - release-2
+     - 446.3 mW
+     - 519.1 mW
+     - 742 mA, 22.5 mA a bump
    * - the block at 1.25 times the virus
-     - 557.6 mW
-     - 797 mA
-     - release-2
-   * - the block in typical traffic
-     - not measured
-     - 
-     - 
+     - 557.9 mW
+     - 648.9 mW
+     - 927 mA
+   * - the block with failing frames on every lane
+     - not run
+     - 383.2 mW
+     - 547 mA
+   * - the block with random words on every lane
+     - not run
+     - 397.7 mW
+     - 568 mA
+   * - one tile with converging frames
+     - not run
+     - 27.1 mW
+     - 38.8 mA
 
-The virus draws about 3 times the plan's first estimate of 15 to 20 mW a tile, and the package plan should take the measured figure. Typical traffic (frames that converge after a few iterations, so that the engines stop early and their clock gates close) draws less than the virus, but no power run has been made on it, so the virus figure is the only bound we can give.
+Converging frames stop their engines early, so a tile in typical traffic draws about 44% of its virus power. The lane outputs and the clock tree still switch in every cycle.
 
 IR drop
 -------
 
 The limit is 3% of the supply per rail at 1.25 times the virus power, from the bumps to every cell. Static drop is linear in current, so that is 2.4% at the virus power. We split it between the levels as below. The supply at the bumps is taken as ideal, so the drop in the package and the bumps is outside this budget and belongs to the chip.
 
-.. list-table:: Static IR drop, TT supply
+.. list-table:: Static IR drop, TT supply, at 1.25 times the power
    :header-rows: 1
 
    * - Level
-     - Share at the virus power
-     - Measured at the virus power
+     - Share
+     - On the sign-off's power
+     - On the gate-level virus power (traffic-4)
      - Measures
-     - Run
    * - tile
-     - 0.6%
-     - 0.736% VDD, 0.600% VSS (0.550% and 0.414% with the moved M6 pairs, run ir-5)
+     - 0.75%
+     - 0.728% VDD, 0.558% VSS (release-6)
+     - 0.874% VDD, 0.667% VSS
      - from the tile's M6 pins to its cells
-     - release-2
    * - top
-     - 1.8%
-     - 1.566% VDD, 1.528% VSS (sign-off)
+     - 2.25%
+     - 1.996% VDD, 2.092% VSS (release-4)
+     - 2.324% VDD, 2.435% VSS
      - from the bumps to the tile pins and the top's cells
-     - release-2
-   * - the block, at 1.25 times the virus power
+   * - the block
      - 3%
-     - 2.914% at the worst cell (VDD), the top's and its tile's drop together
-     - from the bumps to every cell
-     - release-2
+     - 2.723% VDD, 2.650% VSS (release-4)
+     - 3.197% VDD, 3.103% VSS
+     - from the bumps to every cell, the top's and its tile's drop together
 
-The block as a whole meets the 3% limit, and the top meets its share since the south band got short M7 straps, but the tile of run release-2 is over its share at its lane output drivers in the core's top rows, which the moved M6 pairs address (run ir-5). The sign-off's drop and our own map differ by a few hundredths of a point, since they are separate analyses of the same database.
+On the sign-off's power every level meets its share and the block meets 3%. On the gate-level power of the virus the block does not: the worst cells are the tiles' lane output drivers in the core's top row, in the tiles of column 2, where the tile's own drop at its last M6 pair adds to the top's. The block is therefore not signed off for IR, and the chip should not count on the 3% until a grid change at the tiles' top edge has been measured.
 
 Hand-off views
 --------------
