@@ -746,3 +746,13 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 32 (pass 13)
      - n/a
      - Release run 6
+   * - top-route-14
+     - top
+     - release-6's floorplan with the south band's short straps ended at their highest stack, routed without M8 to 0 markers
+     - 12.5 (global route); 34.5 (extracted, before the ECO)
+     - 0
+     - 3.4 (FF, extracted, before the ECO)
+     - 0
+     - 0
+     - n/a
+     - South band straps that leave the crossings room
