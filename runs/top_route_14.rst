@@ -49,4 +49,10 @@ The route stage reads setup +12.5 ps at SS and hold +7.6 ps at FF on global-rout
     ECO: slew round 1 sized 11 of 11 drivers of 386 pins within 5% of the slew limit, 139 slew violations left
     [INFO RSZ-0034] Found 1 slew violations.
 
+Its detailed route needed a second session, after DRT-1231 on `g_lane[6].u_statistics.u_iterations.low[7]_reg/SE` at 17 minutes, which the ECO stage started on its own, and ended clean (488, 177, 2, 2, 0 markers) in 40 minutes::
+
+    ECO after: setup WNS 34.0 ps, TNS 0.0 ps (slow), hold WNS 9.5 ps (fast), 139 slew, 0 capacitance violations
+
+No net of the ECO's database has wire on M8. The 139 slew misses are the crossing receivers, as in release-5 before its ECO, and none is on the register file's read chain, where release-5's ECO left 16. The finish stage wrote the final database and GDS. Its `signoff run` started after them and had not ended when this record was written, so the sign-off's `routing` and `electrical` on this top are not in it.
+
 The strap's stacks are unchanged, so the band's rows keep their feed. The IR of this grid was not mapped, and the crossings' slew is as in release-5, since they still climb the channels.

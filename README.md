@@ -42,8 +42,8 @@ The rows that name release-4 come from own checks that were not run on a later t
 ## Open items
 
 - Lane output crossings (`electrical` at the top): in release-5, 291 of the 492 south-tile outputs climb a channel or band instead of crossing the north tile on M7, and 139 crossing receivers miss the slew limit, worst 630.8 ps against 320 ps. The global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell before any net is routed (its rule for a layer above a blockage, and the straps), so a detour is cheaper (run top-gr-1). Route guides that take every crossing straight over the tile (flow/crossing_guides.tcl) move the wire onto M7, but the detailed route stalls with them: at 91 markers on V7 and M8 in their first form (run top-route-11) and at 288 on M6 and M7 in their second, with three rows of gcells at each end and no M8 (run top-route-13, 80,000 um of wire moved onto M7). They stay off by default. Where the last markers stand has not been read.
-- Top nets on M8 (`routing` at the top): the detailed router takes its layer range when it is first loaded, at pin access, and the global route's range then reached up to M8, so 24 crossing inputs of the north tiles stepped onto the M8 mesh by the south band in release-5, past an obstruction made later. Pin access now runs with the detailed route's range (commit 3c5a63a, no M8 wire in runs top-route-13 and release-6), but then release-6's route stalled at 32 markers, because the south band's short M7 straps reached the tiles' edge and left those steps no room. The straps now end at their highest stack (commit 8d9cf41). With that change run top-route-14 routed the top to 0 markers with no wire on M8 in 46 minutes; `routing` stays open until a release's sign-off reads it.
-- Other slew misses at the top: 16 pins of the register file's read chain from lane 1's statistics in release-5, where 2 missed before its ECO. The ECO's repair buffered the near misses and legalization moved the buffers along the west band. The ECO now sizes the driver of every pin within the slew margin instead (commit 60bf819, review row C18). In run top-route-14 it sized 16 drivers and repair then found 1 slew miss instead of 10; the slew of that top on its final extraction has not been read yet.
+- Top nets on M8 (`routing` at the top): the detailed router takes its layer range when it is first loaded, at pin access, and the global route's range then reached up to M8, so 24 crossing inputs of the north tiles stepped onto the M8 mesh by the south band in release-5, past an obstruction made later. Pin access now runs with the detailed route's range (commit 3c5a63a, no M8 wire in runs top-route-13 and release-6), but then release-6's route stalled at 32 markers, because the south band's short M7 straps reached the tiles' edge and left those steps no room. The straps now end at their highest stack (commit 8d9cf41). With that change run top-route-14 routed the top to 0 markers with no wire on M8 in 46 minutes, and its ECO route ended clean with no M8 wire either; `routing` stays open until a release's sign-off reads it.
+- Other slew misses at the top: 16 pins of the register file's read chain from lane 1's statistics in release-5, where 2 missed before its ECO. The ECO's repair buffered the near misses and legalization moved the buffers along the west band. The ECO now sizes the driver of every pin within the slew margin instead (commit 60bf819, review row C18). In run top-route-14 it sized 16 drivers, repair then found 1 slew miss instead of 10, and the ECO ended with no miss on the read chain (139 misses, all crossing receivers, on its extracted wires); that top's sign-off had not ended at this writing.
 - ECO routes: a detailed route of a routed database in a fresh session reworks the whole block and meets pins without access points (DRT-1231) on nets the ECO did not touch. In release-5 the top's ECO route stopped at `u_register_file.scratch[9]_reg/SI` after 37 minutes and then at DRT-0255 on an M8 net; its third session was started by hand without the M8 obstruction (runs/release_5.rst). The tile's ECO mends its slew misses by flavour swaps and keeps every wire.
 - The top's clock (own check): on release-5's routed top the tile pins arrive within 3.1 ps of each other at SS, the latest tile register at 505.3 ps against 530 ps, and the port registers within 20.3 ps of the mean. The check now judges each lane register against the tile registers that it meets, those behind the `in_*` or the `out_*` pins in the tile's own timing. The lane input registers pass (37.4 to 43.5 ps at SS), the lane output registers miss (47.6 to 55.2 ps at SS, up to 48.4 ps at FF): they are about 15 ps early, because the taps are balanced on M5 wire estimates and the north band's long clock paths shrink more than the tile pins once routed. The skew over all top registers (80.5 ps at SS) and the lane input clock gate groups (31 to 38 ps against 25 ps) also miss. The tree leaves 4,085 hold buffers, most of them padding the lane and scan inputs.
 - The tile's clock: 233.3 to 272.4 ps of insertion at SS against the plan's own bound of 250 ps, and 45.2 ps of skew against 44.4 ps (release-4). The tile's views give one clock to output per pin, up to 14.35 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
