@@ -748,10 +748,10 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - Release run 6
    * - top-route-14
      - top
-     - release-6's floorplan with the south band's short straps ended at their highest stack, routed without M8 to 0 markers
-     - 12.5 (global route); 34.5 (extracted, before the ECO)
+     - release-6's floorplan with the south band's short straps ended at their highest stack, routed without M8 to 0 markers, ECO clean in its second session, final database and GDS (sign-off not ended at the record)
+     - 34.0 (ECO, extracted)
      - 0
-     - 3.4 (FF, extracted, before the ECO)
+     - 9.5 (FF, ECO, extracted)
      - 0
      - 0
      - n/a
