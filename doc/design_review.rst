@@ -160,8 +160,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - C15
      - The top's detailed router routes signal nets on the M8 supply mesh, which is above the top's routing range. Release-4 has 29 of lane 1's crossing inputs on M8 by the south band, and the guided crossings of run top-route-11 ended with their last markers on V7 and M8.
      - serious
-     - The detailed router takes its layer range once, when it is first loaded, which is at pin access before the global route, and the global route's range then reached up to M8. So an obstruction on M8 made later (commit 199bc23) had no effect, and release-5 still left 24 nets on M8. Pin access now runs with the detailed route's range, M2 to M7, before the global route's range is widened (commit 3c5a63a), and the obstruction is gone. Without M8 the route of release-6 stalled at 32 markers, because the south band's short M7 straps ran up to the tiles' edge and left the crossings no place to step onto their tracks. The straps now end at their highest stack (commit 8d9cf41), and run top-route-14 routed to 0 markers with no wire on M8.
-     - runs release-5, top-route-13, release-6 and top-route-14, sign-off `routing` of the top (not yet run on a top without M8)
+     - The detailed router takes its layer range once, when it is first loaded, which is at pin access before the global route, and the global route's range then reached up to M8. So an obstruction on M8 made later (commit 199bc23) had no effect, and release-5 still left 24 nets on M8. Pin access now runs with the detailed route's range, M2 to M7, before the global route's range is widened (commit 3c5a63a), and the obstruction is gone. Without M8 the route of release-6 stalled at 32 markers, because the south band's short M7 straps ran up to the tiles' edge and left the crossings no place to step onto their tracks. The straps now end at their highest stack (commit 8d9cf41), and run top-route-14 routed to 0 markers with no wire on M8, and its sign-off `routing` passes.
+     - runs release-5, top-route-13, release-6 and top-route-14 (sign-off `routing` of the top passes)
    * - C16
      - The top's clock structure meets its bars at placement and misses them once routed. In run release-4 the tile pins arrived over 43 ps at SS against 3 ps at placement, and the lane registers lay up to 87.1 ps from their tile's registers against 44.4 ps. Each tile pin hung on 65 um of M3 from its branch buffer, since a net that clocks a pin directly takes the signal layers, and saw 83 to 140 ps of slew, which the tile's view does not model. Two trunk nets of 130 um in the row gap differed by 20 ps a stage once routed.
      - serious

@@ -53,6 +53,18 @@ Its detailed route needed a second session, after DRT-1231 on `g_lane[6].u_stati
 
     ECO after: setup WNS 34.0 ps, TNS 0.0 ps (slow), hold WNS 9.5 ps (fast), 139 slew, 0 capacitance violations
 
-No net of the ECO's database has wire on M8. The 139 slew misses are the crossing receivers, as in release-5 before its ECO, and none is on the register file's read chain, where release-5's ECO left 16. The finish stage wrote the final database and GDS. Its `signoff run` started after them and had not ended when this record was written, so the sign-off's `routing` and `electrical` on this top are not in it.
+No net of the ECO's database has wire on M8. The 139 slew misses are the crossing receivers, as in release-5 before its ECO, and none is on the register file's read chain, where release-5's ECO left 16. The finish stage wrote the final database and GDS, and `make signoff-top` ran on them in the trial's own build, which holds no sign-off run of the tile::
+
+    FAIL  routing      6 of 7 items passed, 840 s
+            fail pending/*: nothing fails under the pending row riesa_top:routing: remove the row
+    OPEN  electrical   7 of 13 items passed, 251 s
+            fail slew/func/SS: 139 pins over; worst g_lane[4].u_lane_output.g70/A 0.6702 ns (at most 0.32), ...
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail riesa_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       16 of 17 items passed, 0 s
+            fail power_mw: 25.456, recorded as 446.26 (within 8.93)
+    SIGNOFF FAIL riesa_top (not signed off): 26 passed; failed: routing, levels, record; open: electrical
+
+`routing` now passes, and fails only on its pending row, which goes. `levels` and `record` fail because the trial's build has no tile run: the power check then counts the top's own cells alone (25.5 mW). `electrical` holds the 139 crossing receivers, worst 670.2 ps, and nothing else. DRC, LVS, IR, clocks and slack pass.
 
 The strap's stacks are unchanged, so the band's rows keep their feed. The IR of this grid was not mapped, and the crossings' slew is as in release-5, since they still climb the channels.

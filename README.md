@@ -12,9 +12,9 @@ The design is **not signed off**: `riesa_tile` is, `riesa_top` is not, and no re
 
 Run release-6 (a clean clone at commit 3c5a63a, moved to 60bf819 before the tile's ECO and to b6490b6 before the rest; see runs/release_6.rst) rebuilt the tile, which is release-4's and release-5's byte for byte in its views, and its `signoff run` gives **SIGNOFF PASS** at `riesa_tile`. Its own checks pass but the clock at SS (insertion 272.4 ps against the plan's 250 ps, skew 45.2 ps against 44.4 ps) and the views' clock to output (14.35 ps against 5 ps).
 
-Release-6's top did not reach a database. The detailed router now keeps to M2 to M7 (it had taken its layer range from the global route's, up to M8, so 24 crossings stepped onto the M8 mesh in release-5), and without M8 its route stalled at 32 markers where the south band's short M7 straps met the tiles' edge, until the kernel stopped it for memory. The south band's short straps now end at their highest stack, below the band's last row, and run top-route-14 routed the same floorplan to 0 markers with no wire on M8 (runs/top_route_14.rst).
+Release-6's top did not reach a database. The detailed router now keeps to M2 to M7 (it had taken its layer range from the global route's, up to M8, so 24 crossings stepped onto the M8 mesh in release-5), and without M8 its route stalled at 32 markers where the south band's short M7 straps met the tiles' edge, until the kernel stopped it for memory. The south band's short straps now end at their highest stack, below the band's last row, and run top-route-14 built the same floorplan through its ECO to a final database with no wire on M8. Its `signoff run`, in a build without the tile's run, passes `routing`, DRC, LVS, IR, clocks and slack, leaves `electrical` open on the 139 crossing receivers, and fails `levels` and `record` for want of the tile's run (runs/top_route_14.rst).
 
-The latest top with a database is therefore release-5's. Its clock structure held its balance through routing, `clocks` and `slack` pass, and flat timing passes in both modes at SS and FF. Its `signoff run` is open on `electrical` (155 slew pins over 320 ps at SS, 139 of them receivers of tile crossings that climb a channel instead of crossing the other tile on M7) and `routing` (24 crossing nets on the M8 mesh). Run traffic-4 mapped IR from gate-level instance power on the release netlists: the virus draws 519.1 mW for the die, 16.8% more than the sign-off's power, and with the tiles' own drop the top reaches 3.197% (VDD) and 3.103% (VSS) at 1.25 times against the specification's 3%, so IR is not met either. Every miss stands in `signoff/pending` with its figure and cause.
+The latest top from a whole release is therefore release-5's. Its clock structure held its balance through routing, `clocks` and `slack` pass, and flat timing passes in both modes at SS and FF. Its `signoff run` is open on `electrical` (155 slew pins over 320 ps at SS, 139 of them receivers of tile crossings that climb a channel instead of crossing the other tile on M7) and `routing` (24 crossing nets on the M8 mesh), which top-route-14 has since closed. Run traffic-4 mapped IR from gate-level instance power on the release netlists: the virus draws 519.1 mW for the die, 16.8% more than the sign-off's power, and with the tiles' own drop the top reaches 3.197% (VDD) and 3.103% (VSS) at 1.25 times against the specification's 3%, so IR is not met either. Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -32,18 +32,18 @@ The latest top with a database is therefore release-5's. Its clock structure hel
 | Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | on the sign-off's power 0.728% VDD and 0.558% VSS at 1.25 times (release-6); on the gate-level virus power **0.874% VDD** (miss) and 0.667% VSS | release-6, traffic-4 |
 | Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | 1.570% at sign-off (release-5); own map on the sign-off's power, with the tiles, 2.723% VDD and 2.650% VSS at 1.25 times (release-4); on the gate-level virus power, with the tiles, **3.197% VDD and 3.103% VSS** (miss) | release-5, release-4, traffic-4 |
 | Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.60 mW per tile at TT, 446.3 mW for the die (release-5); gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4) | release-5, traffic-4 |
-| Routing | no violation | tile 0 (release-6); top 0 with 24 nets on M8 (`routing` open, release-5); without M8 the top's route stalled at 32 markers (release-6) | release-5, release-6 |
+| Routing | no violation | tile 0 (release-6); top 0 with no wire on M8, sign-off `routing` passes (top-route-14); release-5 had 24 nets on M8 | release-6, top-route-14 |
 | DRC and LVS | no class beyond a stock block's | both levels pass | release-5 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | release-5 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (release-6); top open on electrical and routing (release-5) | release-5, release-6 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (release-6); top open on electrical, `routing` passing (top-route-14, a trial build without the tile's run) | release-6, top-route-14 |
 
 The rows that name release-4 come from own checks that were not run on a later top. The tile of release-4, release-5 and release-6 is the same, and the tops of release-4 and release-5 have the same floorplan.
 
 ## Open items
 
 - Lane output crossings (`electrical` at the top): in release-5, 291 of the 492 south-tile outputs climb a channel or band instead of crossing the north tile on M7, and 139 crossing receivers miss the slew limit, worst 630.8 ps against 320 ps. The global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell before any net is routed (its rule for a layer above a blockage, and the straps), so a detour is cheaper (run top-gr-1). Route guides that take every crossing straight over the tile (flow/crossing_guides.tcl) move the wire onto M7, but the detailed route stalls with them: at 91 markers on V7 and M8 in their first form (run top-route-11) and at 288 on M6 and M7 in their second, with three rows of gcells at each end and no M8 (run top-route-13, 80,000 um of wire moved onto M7). They stay off by default. Where the last markers stand has not been read.
-- Top nets on M8 (`routing` at the top): the detailed router takes its layer range when it is first loaded, at pin access, and the global route's range then reached up to M8, so 24 crossing inputs of the north tiles stepped onto the M8 mesh by the south band in release-5, past an obstruction made later. Pin access now runs with the detailed route's range (commit 3c5a63a, no M8 wire in runs top-route-13 and release-6), but then release-6's route stalled at 32 markers, because the south band's short M7 straps reached the tiles' edge and left those steps no room. The straps now end at their highest stack (commit 8d9cf41). With that change run top-route-14 routed the top to 0 markers with no wire on M8 in 46 minutes, and its ECO route ended clean with no M8 wire either; `routing` stays open until a release's sign-off reads it.
-- Other slew misses at the top: 16 pins of the register file's read chain from lane 1's statistics in release-5, where 2 missed before its ECO. The ECO's repair buffered the near misses and legalization moved the buffers along the west band. The ECO now sizes the driver of every pin within the slew margin instead (commit 60bf819, review row C18). In run top-route-14 it sized 16 drivers, repair then found 1 slew miss instead of 10, and the ECO ended with no miss on the read chain (139 misses, all crossing receivers, on its extracted wires); that top's sign-off had not ended at this writing.
+- Top nets on M8 (`routing` at the top): the detailed router takes its layer range when it is first loaded, at pin access, and the global route's range then reached up to M8, so 24 crossing inputs of the north tiles stepped onto the M8 mesh by the south band in release-5, past an obstruction made later. Pin access now runs with the detailed route's range (commit 3c5a63a, no M8 wire in runs top-route-13 and release-6), but then release-6's route stalled at 32 markers, because the south band's short M7 straps reached the tiles' edge and left those steps no room. The straps now end at their highest stack (commit 8d9cf41). With that change run top-route-14 routed the top to 0 markers with no wire on M8 in 46 minutes, its ECO route ended clean, and the sign-off's `routing` passes on its final database, so the pending row is gone.
+- Other slew misses at the top: 16 pins of the register file's read chain from lane 1's statistics in release-5, where 2 missed before its ECO. The ECO's repair buffered the near misses and legalization moved the buffers along the west band. The ECO now sizes the driver of every pin within the slew margin instead (commit 60bf819, review row C18). In run top-route-14 it sized 16 drivers, repair then found 1 slew miss instead of 10, and the ECO ended with no miss on the read chain (139 misses, all crossing receivers, on its extracted wires); its sign-off reads 139 slew pins over at SS, all crossing receivers.
 - ECO routes: a detailed route of a routed database in a fresh session reworks the whole block and meets pins without access points (DRT-1231) on nets the ECO did not touch. In release-5 the top's ECO route stopped at `u_register_file.scratch[9]_reg/SI` after 37 minutes and then at DRT-0255 on an M8 net; its third session was started by hand without the M8 obstruction (runs/release_5.rst). The tile's ECO mends its slew misses by flavour swaps and keeps every wire.
 - The top's clock (own check): on release-5's routed top the tile pins arrive within 3.1 ps of each other at SS, the latest tile register at 505.3 ps against 530 ps, and the port registers within 20.3 ps of the mean. The check now judges each lane register against the tile registers that it meets, those behind the `in_*` or the `out_*` pins in the tile's own timing. The lane input registers pass (37.4 to 43.5 ps at SS), the lane output registers miss (47.6 to 55.2 ps at SS, up to 48.4 ps at FF): they are about 15 ps early, because the taps are balanced on M5 wire estimates and the north band's long clock paths shrink more than the tile pins once routed. The skew over all top registers (80.5 ps at SS) and the lane input clock gate groups (31 to 38 ps against 25 ps) also miss. The tree leaves 4,085 hold buffers, most of them padding the lane and scan inputs.
 - The tile's clock: 233.3 to 272.4 ps of insertion at SS against the plan's own bound of 250 ps, and 45.2 ps of skew against 44.4 ps (release-4). The tile's views give one clock to output per pin, up to 14.35 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
