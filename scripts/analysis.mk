@@ -82,6 +82,20 @@ $(IR_TOP)/map.passed: $(IR_TOP)/ir.log $(IR_TILE)/ir.log
 ir-tile: $(IR_TILE)/map.passed
 ir-top: $(IR_TOP)/map.passed
 
+# TILE GRID PROBE
+# The tile IR map with the grid built again at another M5 pitch on the same
+# layout, for example make ir-tile-grid M5_PITCH=3.6 IR_TILE_POWER=...
+M5_PITCH ?= 2.7
+GRID_PROBE := $(ANALYSIS)/grid_m5_$(M5_PITCH)
+
+.PHONY: ir-tile-grid
+ir-tile-grid:
+	@mkdir -p $(GRID_PROBE)
+	IN_DB=$(IR_TILE_DB) OUT_DB=$(GRID_PROBE)/tile.odb M5_PITCH=$(M5_PITCH) PLATFORM_DIR=$(KIT) \
+	  $(OPENROAD) -no_init -no_splash -threads $(ANALYSIS_THREADS) -exit scripts/tile_grid_probe.tcl \
+	  > $(GRID_PROBE)/grid.log 2>&1 || { tail -n 5 $(GRID_PROBE)/grid.log; false; }
+	$(MAKE) --no-print-directory ir-tile ANALYSIS=$(GRID_PROBE) IR_TILE_DB=$(GRID_PROBE)/tile.odb
+
 # FLAT ACTIVITY POWER
 # Instance power of the top's own cells at a flat activity, in the table
 # format of the sign-off, for as long as the top has no workload power.
