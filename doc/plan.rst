@@ -397,7 +397,7 @@ Lane input pins lie on the south edge under their column and output pins on the 
 Power and IR drop
 -----------------
 
-Supply enters from flip-chip bumps at a 45 um pitch over the whole die, alternating VDD and VSS in a checkerboard, so bumps of one rail are 63.6 um apart. M8 (horizontal) and M9 (vertical) carry only power and form a wide mesh sized for the bump spacing. M7 straps drop it onto the tiles' M6 straps and the top's own rows. Each tile has M1 and M2 rails under M5 and M6 straps at the stock 5.4 um pitch. The pitch over the engines is changed only where the IR map shows a hot spot, with the congestion map beside it.
+Supply enters from flip-chip bumps at a 45 um pitch over the whole die, alternating VDD and VSS in a checkerboard, so bumps of one rail are 63.6 um apart. M8 (horizontal) and M9 (vertical) carry only power and form a wide mesh sized for the bump spacing. M7 straps drop it onto the tiles' M6 straps and the top's own rows. Each tile has M1 and M2 rails under M6 straps at the stock 5.4 um pitch and M5 straps at half of it, 2.7 um. The lane output drivers in the tile's top row draw their current along the rails to the nearest M5 pair, and at the stock pitch they set the tile's worst drop (0.938% VDD at 1.25 times the traffic envelope, run tile-grid-1). At 2.7 um the same layout reads 0.394%, while M5 was about a fifth full at the global route, so the denser M5 costs little track.
 
 The limit is 3% per rail at 1.25 times the power-virus power. Static drop is linear in current, so this is 2.4% at the virus power, which is what the sign-off measures. We share it as 0.6% inside the tile (from its M6 pins to the cells) and 1.8% at the top (from the bumps to the tile pins and the top's cells). The first estimate was 15 to 20 mW per tile at the typical corner, and the first split was 0.8% and 1.6%. The routed tile then drew 45.3 mW at TT on the virus workload (sign-off power on run tile-route-2), so the die draws about 0.4 W. At that power the tile measured 0.42% (VDD) and 0.45% (VSS) and the top 2.24% and 2.18%, two thirds of it in the M8 and M9 mesh between the bumps. The split was moved to 0.6% and 1.8% with the sum held at 2.4%. The tile keeps a quarter of its share spare for the hot-spot straps over the engines, and the top must lose a fifth of its drop in its grid.
 
