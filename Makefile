@@ -223,7 +223,8 @@ ci-early-top: synth-top
 # and the hand-off views, with the tile's signoff run beside the top's flow;
 # then the top's signoff run, whose levels check reads the tile's run; then
 # the project's own checks, each with its bad input, which read the final
-# views and both runs' power and reports. A failing phase does not stop the
+# views and both runs' power and reports, and the IR maps at the envelope of
+# the traffics' gate-level power. A failing phase does not stop the
 # next one, and the target fails at the end if any phase failed.
 .PHONY: signoff signoff-tile signoff-top signoff-checks handoff
 signoff:
@@ -233,7 +234,8 @@ signoff:
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: own-checks own-checks-fails four-state four-state-fails ir-tile ir-top flat-timing
+signoff-checks: own-checks own-checks-fails four-state four-state-fails ir-tile ir-top flat-timing \
+  traffic-envelope-ir traffic-fails
 
 handoff: views-tile final-top
 

@@ -1,7 +1,7 @@
 Riesa-LDPC design review
 ========================
 
-The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C18 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4, and the runs after the move found L5 and L6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second review of the plan added the cases S1 to S3. The closure work found the cases C1 to C19 in its runs, and a review of the plan's changes during closure (virus, top clock, IR split, outlines) added K1 to K6. Moving the lane statistics out of the west band beside their tiles was reviewed in the same way and added L1 to L4, and the runs after the move found L5 and L6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (`test=...`).
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +177,11 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - moderate
      - The ECO sizes the driver of every pin within repair's slew margin of the limit on the extracted wires, not only of the misses, before repair runs (commit 60bf819).
      - run release-6 (sign-off `electrical` of the top)
+   * - C19
+     - Under failing and random words the tile's map exceeds the virus's by up to 2.6 mV at a group of engine 0 cells (XNOR2 cells of the check trees, run traffic-4). A message that changes every cycle leaves the XOR of any two such messages constant, so the virus keeps the message registers at their most and the check trees still, and no one traffic gives both. Every tile map also misses the tile's VDD share at the lane output drivers in the top row.
+     - serious
+     - The project's own IR maps take every instance at the most that it draws in any traffic and any tile copy, which bounds the drop of each traffic at every instance, since the drop grows with every current. `make signoff` runs them (`make traffic-envelope-ir`). The bench's workload keeps the virus, which draws the most in total. The tile's M5 straps are at 2.7 um (commit d8af103), which takes the tile's envelope map from 0.938% to 0.394% (VDD) on the same layout.
+     - runs traffic-4 and tile-grid-1, `make traffic-envelope-ir`
    * - K1
      - Any channel word y with syndrome all ones keeps every message and decision toggling. Sending y = (a, ~a, a, ~a) and ~y alternately toggles the lane words about 75% and every message register at each reload, against 50% and about half with random codewords, so the virus is not the worst of its own family.
      - moderate

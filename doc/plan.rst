@@ -417,6 +417,8 @@ Two simpler choices were rejected in the model:
 
 Every virus frame reports the same statistics (failed, six iterations, no corrections), because the decisions after the sixth iteration equal the channel word. The virus therefore leaves the lane statistics and the corrected-count buses at the top below their level with failing frames of varied weights, about 0.5 mW of the top's 27 mW without a hot spot (run traffic-3). Random failing frames toggle about half the messages, so they give less power in the engines. The comparison by instance power on the netlist, and the IR run on the worst of these, belong to the power sign-off.
 
+Because every message of the virus changes in every iteration, the XOR of any two of them is steady, and the inner XOR cells of the check trees stay still. Failing and random words change those cells in about half the cycles, and in run traffic-4 they raised the tile's drop over the virus's by up to 2.6 mV at a group of them in engine 0, while the virus still gave the worst drop and the highest total. No single traffic can keep both the message registers and the check trees at their most. The project's own IR maps therefore take the envelope of the traffics: every instance at the most that it draws in any traffic and in any copy of the tile (`make traffic-envelope-ir`). Drop grows with every current in a resistive grid fed at fixed points, so the envelope's map bounds each traffic's map at every instance. The testbench's `workload` run keeps the virus, which sets the sign-off's power.
+
 Timing budgets
 --------------
 

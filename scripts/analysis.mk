@@ -96,6 +96,25 @@ ir-tile-grid:
 	  > $(GRID_PROBE)/grid.log 2>&1 || { tail -n 5 $(GRID_PROBE)/grid.log; false; }
 	$(MAKE) --no-print-directory ir-tile ANALYSIS=$(GRID_PROBE) IR_TILE_DB=$(GRID_PROBE)/tile.odb
 
+# LAYER PROBE
+# The top's drop with some layers at almost no resistance, to see how much
+# of it those layers hold, for example make ir-top-layers IR_IDEAL_LAYERS="M8 M9".
+# It runs a copy of the IR script with one line added after the layers'
+# resistances are set, on the inputs of the level's ir-top.
+IR_IDEAL_LAYERS ?= M8 M9
+LAYER_PROBE := $(ANALYSIS)/ir_top_ideal_$(shell echo $(IR_IDEAL_LAYERS) | tr " " _)
+
+.PHONY: ir-top-layers
+ir-top-layers: $(IR_TOP)/power.txt
+	@mkdir -p $(LAYER_PROBE)
+	sed '/^set_layer_rc -layer M9 /a foreach layer {$(IR_IDEAL_LAYERS)} { set_layer_rc -layer $$layer -resistance 0.0001 }' \
+	  flow/ir_map.tcl > $(LAYER_PROBE)/ir_map.tcl
+	grep -q '^foreach layer {$(IR_IDEAL_LAYERS)}' $(LAYER_PROBE)/ir_map.tcl
+	IN_DB=$(IR_TOP_DB) POWER=$(IR_TOP)/power.txt SOURCES_DIR=$(IR_TOP) OUT_DIR=$(LAYER_PROBE) $(ir_env) \
+	  $(OPENROAD) -no_init -no_splash -threads $(ANALYSIS_THREADS) -exit $(LAYER_PROBE)/ir_map.tcl > $(LAYER_PROBE)/ir.log 2>&1 \
+	  || { tail -n 5 $(LAYER_PROBE)/ir.log; false; }
+	grep -E '^(Worstcase IR drop|Percentage drop)' $(LAYER_PROBE)/ir.log
+
 # FLAT ACTIVITY POWER
 # Instance power of the top's own cells at a flat activity, in the table
 # format of the sign-off, for as long as the top has no workload power.
