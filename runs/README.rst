@@ -756,3 +756,13 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 0
      - n/a
      - South band straps that leave the crossings room
+   * - tile-grid-1
+     - both
+     - IR maps at the envelope of traffic-4's tables, the tile's grid rebuilt at M5 pitches of 5.4, 3.6 and 2.7 um on release-5's layout, and the top with chosen layers ideal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile 0.938%, 0.547%, 0.394% VDD at 1.25 times; top with the tiles 3.566% VDD (old grid)
+     - Tile grid at the lane output drivers
