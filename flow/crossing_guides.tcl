@@ -121,3 +121,34 @@ proc guide_crossings {block half_width} {
   }
   puts "Crossings: $count nets guided over the other tile on M7"
 }
+
+# The M7 track next to a supply strap is too close for a long wire, since a
+# strap wider than 0.033 um wants 0.072 um of space and that track leaves
+# 0.032 um. Guided, many crossings ran the whole height of a tile on such a
+# track, and the detailed router tried to escape onto the tile's M6 (run
+# top-route-15: 73 spacing and 134 M6 short markers at its third pass). A
+# thin blockage over that track on both sides of every M7 strap keeps the
+# track assignment off it. It has to exist before pin access, which is when
+# the detailed router reads the blockages.
+proc clear_strap_tracks {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[$block getTech] findLayer M7]
+  set offset [expr {round(0.016 * $dbu)}]
+  set width [expr {round(0.032 * $dbu)}]
+  set count 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {[$box getDX] > [$box getDY]} continue
+        set left [expr {[$box xMin] - $offset - $width}]
+        set right [expr {[$box xMax] + $offset}]
+        foreach x [list $left $right] {
+          odb::dbObstruction_create $block $layer $x [$box yMin] [expr {$x + $width}] [$box yMax]
+          incr count
+        }
+      }
+    }
+  }
+  puts "Crossings: $count blockages beside the M7 straps"
+}

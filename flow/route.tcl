@@ -30,6 +30,9 @@ if {$top} {
 # the guide layer, it put jogs of the lane crossings on the M8 supply mesh by
 # the south band (run release-5: 24 nets).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+if {$top && $::env(CROSSING_GUIDE_WIDTH) ne ""} {
+  clear_strap_tracks $block
+}
 pin_access
 set_route_layers
 tee -file $reports/${stage}_overflow.rpt [list global_route -verbose -allow_congestion \
