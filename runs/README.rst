@@ -766,3 +766,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - n/a
      - tile 0.938%, 0.547%, 0.394% VDD at 1.25 times; top with the tiles 3.566% VDD (old grid)
      - Tile grid at the lane output drivers
+   * - top-route-15
+     - top
+     - top-route-14's tree database routed with the second form of the crossing guides; detailed route stalled on M6 and M7 as in top-route-13 and was stopped in pass 5; a second session reported its markers to pass 2
+     - -3.5 (global route)
+     - -0.003
+     - 4.0 (FF, global route)
+     - 0
+     - 208 (pass 4)
+     - n/a
+     - Crossing guides on the release-6 floorplan
+   * - release-7
+     - tile
+     - whole sign-off (SIGNOFF PASS) with the M5 straps at 2.7 um
+     - 24.0
+     - 0
+     - 6.8 (FF)
+     - 0
+     - 0
+     - 7,486
+     - Release run 7

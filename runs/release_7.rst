@@ -1,0 +1,62 @@
+Release run 7
+=============
+
+Release-7 is `make signoff` from a clean clone at commit d8af103, which puts the tile's M5 straps at 2.7 um (run tile-grid-1). It ran as the tile to its views, then (from commit 20a49d0, documents, the own IR probes and the envelope IR in `make signoff`) one `make -j2 signoff` for the rest. No tile stage's inputs changed between the two commits. The tile ran at 6 threads and the top at 12.
+
+The tile
+--------
+
+The tile is new from its grid on. Its route took 7 passes to 0 markers, as release-6's did, with more markers on M3 in the early passes (pass 2: 1,995 against 1,105). At global route M5 was 25.9% used (21.4% in release-6) and M3 53.8% (52.6%). Its ECO began at setup +23.8 ps (SS) and hold +5.2 ps (FF) with 4 slew misses, swapped one clock leaf to LVT for hold and sized two drivers, and its detailed route reworked the block to 0 markers in five passes (938, 908, 904, 21, 0). Its `signoff run` gives::
+
+    SIGNOFF PASS riesa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release-6
+     - Release-7
+   * - setup WNS at SS
+     - +31.6 ps
+     - +24.0 ps
+   * - hold WNS at FF
+     - +6.6 ps
+     - +6.8 ps
+   * - cell area
+     - 7,469.4 um2
+     - 7,485.6 um2
+   * - wire
+     - 390,512 um
+     - 393,261 um
+   * - power at the workload (TT)
+     - 52.60 mW
+     - 52.86 mW
+   * - IR drop at the workload power
+     - 0.58%
+     - 0.274%
+
+The tile's own checks ran from a second clone at commit 20a49d0 on a copy of the release's tile, beside the top's flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, 8 chains
+     - pass, 925 stages each
+   * - SLVT share
+     - pass, 12.3% (5,524 of 45,087 cells)
+   * - floorplan, final density
+     - pass (55.39% placed, target 54% +/- 2)
+   * - four-state run, and the failing cases of every own check
+     - pass
+   * - IR at 1.25 times the sign-off's power
+     - pass, 0.306% VDD and 0.343% VSS against 0.75% (release-6: 0.728% and 0.558%)
+   * - clock (`check-clock-tile`)
+     - miss: insertion 238.4 to 267.1 ps at SS (mean 252.5 ps) against 250 ps; skew 36.6 ps at SS and 27.2 ps at FF now pass (release-6: 45.2 ps)
+   * - views against the tile's own timing (`check-model-tile`)
+     - miss: the views' single clock to output lies up to 15.87 ps above the tile's early figure at SS (`scan_out[7]`) and up to 5.45 ps below its late one (`out_data[119]`), against 5 ps; setup, hold and insertion agree within 0.01 ps
+
+The first run of the tile's IR check read the sign-off's power table while the sign-off was still writing it and stopped on a short line. It passed when run again on the finished table.
+
+TOP_SECTION
