@@ -786,3 +786,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 0
      - 7,486
      - Release run 7
+   * - top-route-16
+     - top
+     - as top-route-15 with the M7 tracks beside the straps blocked; the first session was stopped by the kernel for memory in pass 1, the second was running at the record
+     - 12.5 (global route)
+     - 0
+     - n/a
+     - 0
+     - 43,523 (pass 0)
+     - n/a
+     - Crossing guides with the strap tracks blocked
+   * - release-7
+     - top
+     - routed to 0 markers in eight passes with no wire on M8; ECO route running at the record
+     - 37.0 (ECO, extracted)
+     - 0
+     - 6.4 (FF, ECO, extracted)
+     - 0
+     - 0
+     - n/a
+     - Release run 7

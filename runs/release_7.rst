@@ -59,4 +59,24 @@ The tile's own checks ran from a second clone at commit 20a49d0 on a copy of the
 
 The first run of the tile's IR check read the sign-off's power table while the sign-off was still writing it and stopped on a short line. It passed when run again on the finished table.
 
-TOP_SECTION
+The top
+-------
+
+The top's floorplan is release-6's, with the new tile. At the tree stage the tile pins arrived at 274.4 to 277.1 ps at SS and the top's registers at 492.7 to 528.3 ps, and hold repair inserted 4,223 buffers (top-route-14: 4,085). The route stage had no overflow and read setup +25.4 ps at SS and hold +8.8 ps at FF on global-route parasitics. Its detailed route reached 0 markers in eight passes and 54 minutes, with no wire on M8::
+
+    passes 0 to 7: 13,889, 2,734, 2,056, 144, 5, 2, 2, 0
+    Total wire length on LAYER M8 = 0 um.
+
+The ECO began at setup +37.0 ps (SS) and hold +6.4 ps (FF) on extracted wires with 159 slew misses. It swapped four drivers of the register file's read chain to SLVT and sized seven drivers of near misses, and 155 slew misses were left for its repair::
+
+    ECO before: setup WNS 37.0 ps, TNS 0.0 ps (slow), hold WNS 6.4 ps (fast), 159 slew, 0 capacitance violations
+    ECO: 4 drivers swapped from LVT to SLVT for slew
+    ECO: 69 new, resized or moved cells, 0 routed nets to route again, 138 new nets
+
+At the time of this record the ECO's detailed route, which reworks the whole top in a fresh session, was in its third pass (355 and 204 markers after the first two).
+
+Not run at this record
+----------------------
+
+* The top's finish stage, its `signoff run` (and so the tile's `levels` check at the top), the top's own checks (scan shift, SLVT share, channels, clock, IR on the sign-off's power, flat timing) and the IR maps at the traffic envelope of release-7's netlists, all of which `make signoff` runs after the ECO.
+* `signoff run --release` at either level.

@@ -10,9 +10,11 @@ The picture is the top of run release-5 (`flow/draw_top.py --outline` on its GDS
 
 The design is **not signed off**: `riesa_tile` is, `riesa_top` is not, and no release has been made.
 
-Run release-7 (a clean clone at commit d8af103, moved to 20a49d0 before its second phase; see runs/release_7.rst) rebuilt the tile with its M5 straps at 2.7 um, half the kit's pitch, and its `signoff run` gives **SIGNOFF PASS** at `riesa_tile`. The denser straps take the tile's worst drop at the lane output drivers from 0.728% to 0.306% (VDD, at 1.25 times the sign-off's power). The tile's own checks pass but the clock insertion at SS (267.1 ps against the plan's 250 ps; the skew now passes) and the views' clock to output (15.87 ps against 5 ps). TOP_STATUS
+Run release-7 (a clean clone at commit d8af103, moved to 20a49d0 before its second phase; see runs/release_7.rst) rebuilt the tile with its M5 straps at 2.7 um, half the kit's pitch, and its `signoff run` gives **SIGNOFF PASS** at `riesa_tile`. The denser straps take the tile's worst drop at the lane output drivers from 0.728% to 0.306% (VDD, at 1.25 times the sign-off's power). The tile's own checks pass but the clock insertion at SS (267.1 ps against the plan's 250 ps; the skew now passes) and the views' clock to output (15.87 ps against 5 ps).
 
-The latest top with a whole sign-off is run top-route-14's, on release-6's floorplan, in a build without the tile's run: it passes `routing`, DRC, LVS, IR, clocks and slack, and is open on `electrical`, where 139 lane output receivers see up to 670.2 ps of slew against 320 ps because the global router sends 291 of the 492 south-tile outputs up a channel instead of over the north tile. Route guides over the tiles stall in the detailed route. In run top-route-15 the last markers were crossings on the M7 track beside a supply strap, which the kit's spacing table forbids for a wire next to a strap, and the router's jogs onto the tiles' M6 to escape it. Guided routes now block those tracks before pin access, and run top-route-16 tests that.
+Release-7's top, on release-6's floorplan with the new tile, routed to 0 markers in eight passes with no wire on M8, and its ECO began at setup +37.0 ps and hold +6.4 ps on extracted wires with 159 slew misses. Its ECO route, sign-off and own checks had not ended when this README was written.
+
+The latest top with a whole sign-off is run top-route-14's, on release-6's floorplan, in a build without the tile's run: it passes `routing`, DRC, LVS, IR, clocks and slack, and is open on `electrical`, where 139 lane output receivers see up to 670.2 ps of slew against 320 ps because the global router sends 291 of the 492 south-tile outputs up a channel instead of over the north tile. Route guides over the tiles stall in the detailed route. In run top-route-15 the last markers were crossings on the M7 track beside a supply strap, which the kit's spacing table forbids for a wire next to a strap, and the router's jogs onto the tiles' M6 to escape it. Guided routes now block those tracks before pin access. Run top-route-16 tests that, and had not reached the passes where the earlier guided routes stalled when this README was written.
 
 IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-5's netlists the top with its tiles read 3.566% (VDD) and 3.466% (VSS) at 1.25 times against 3%. The new tile grid takes the tile's part from 0.938% to 0.394% on the same layout, which leaves about 3.02% and 3.10%, and about 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -76,6 +78,6 @@ make views              # both levels to GDS and the hand-off set in build/views
 make -j2 signoff        # both levels, the whole signoff run at each, the own checks
 ```
 
-`make ci` runs the model tests and the shift-search check, `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top's mutants as a run of their own, started first), the tile flow through global placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal placement or an unconnected supply), the floorplan and scan check with its deliberately bad input, and `signoff run --early` on both levels. `.ci/run` in a clean clone with an empty HOME passed in 698 s at commit 49cd6f4, niced beside a top ECO route at 12 threads (573 s at commit ec1deef beside a top route stage, 544 s at commit 1e8e527 on an idle machine).
+`make ci` runs the model tests and the shift-search check, `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top's mutants as a run of their own, started first), the tile flow through global placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal placement or an unconnected supply), the floorplan and scan check with its deliberately bad input, and `signoff run --early` on both levels. `.ci/run` in a clean clone with an empty HOME passed in 758 s at commit 9e16e29, niced beside release-7's top ECO route at 12 threads and a top route at 4 threads (544 s at commit 1e8e527 on an idle machine). Later commits change only records and documents.
 
 `make signoff` took 4 h 35 min in run release-1, and its steps took 4 h 25 min to the top's sign-off in run release-4 (about 4 h 50 min with the own checks). It rebuilds both levels from a clean checkout to GDS, the ECO stages included, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the own checks: scan shift through every chain, SLVT share, placed utilization and channels, clock skew and insertion, the tile views against the tile, the Icarus four-state reset run, the IR maps of both rails at both levels on the sign-off's power and on the envelope of four traffics' gate-level power, and flat timing, each also on its deliberately bad input. `make traffic-power traffic-ir` compares the virus with other traffic by instance power and IR. Stages are redone when the content of their inputs changes. `THREADS` (default 4) pins the thread count of placement and global route; the later tile stages (6 threads) and the top (12) pin their own counts in their make rules. `build/` may be a link to a cache folder.
