@@ -798,11 +798,11 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - Crossing guides with the strap tracks blocked
    * - release-7
      - top
-     - routed to 0 markers in eight passes with no wire on M8; ECO route running at the record
-     - 37.0 (ECO, extracted)
+     - whole sign-off (SIGNOFF FAIL: clocks failed on one leaf's slew, electrical open on 155 crossing receivers; 28 passed)
+     - 38.7
      - 0
-     - 6.4 (FF, ECO, extracted)
+     - 10.0 (FF)
      - 0
      - 0
-     - n/a
+     - 4,145
      - Release run 7

@@ -73,10 +73,50 @@ The ECO began at setup +37.0 ps (SS) and hold +6.4 ps (FF) on extracted wires wi
     ECO: 4 drivers swapped from LVT to SLVT for slew
     ECO: 69 new, resized or moved cells, 0 routed nets to route again, 138 new nets
 
-At the time of this record the ECO's detailed route, which reworks the whole top in a fresh session, was in its third pass (355 and 204 markers after the first two).
+Its ECO route, which reworks the whole top in a fresh session, reached 0 markers in five passes (355, 204, 181, 2, 0) without a pin-access stop, and the finish stage wrote the final database and GDS. The top's `signoff run`, with the tile's run of the same release beside it, gives::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 155 pins over; worst g_lane[4].u_lane_output.g71/A 0.6348 ns (at most 0.32), ...
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 84.359 ps (at most 60), g_lane[4].u_statistics.iterations[3]_reg/CLK; 10 of 5485 pins over
+    PASS  levels       1 of 1 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL riesa_top (not signed off): 28 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Top-route-14
+     - Release-7
+   * - setup WNS at SS
+     - +34.0 ps
+     - +38.7 ps
+   * - hold WNS at FF
+     - +9.5 ps
+     - +10.0 ps
+   * - placed cells
+     - 27,605
+     - 27,824
+   * - wire
+     - 414,771 um
+     - 414,953 um
+   * - power at the workload (TT), die
+     - 25.5 mW (top only, no tile run)
+     - 448.4 mW
+   * - IR drop at the workload power
+     - n/a (top only)
+     - 1.577%
+   * - slew misses at SS
+     - 139
+     - 155
+
+Every one of the 155 slew misses is a lane output receiver of a tile crossing, as in top-route-14. `routing`, DRC, LVS, IR, slack, `levels` and `record` pass, so the top is two checks from sign-off. The clock slew miss is new: the 10 pins are the loads of one leaf of the row gap's tap `gap_3_2` (`clknet_3_7__leaf_clk_tap_gap_3_2_0_net`, a BUFx12 driving statistics registers of lane 4), at 84.4 ps at TT against 60 ps. Top-route-14's tree, on the same floorplan with the old tile, passed. The leaf's wire was not traced.
 
 Not run at this record
 ----------------------
 
-* The top's finish stage, its `signoff run` (and so the tile's `levels` check at the top), the top's own checks (scan shift, SLVT share, channels, clock, IR on the sign-off's power, flat timing) and the IR maps at the traffic envelope of release-7's netlists, all of which `make signoff` runs after the ECO.
-* `signoff run --release` at either level.
+* The top's own checks (scan shift, SLVT share, channels, clock, IR on the sign-off's power, flat timing) and the IR maps at the traffic envelope of release-7's netlists, which `make signoff` runs after the sign-off and which were running when this record was written.
+* `signoff run --release` at either level, since the top is not signed off.
+
+`release_7_top_layout.png` is the top drawn from its final GDS by `flow/draw_top.py --outline`, below the M6 to M9 straps.
