@@ -113,10 +113,29 @@ Its ECO route, which reworks the whole top in a fresh session, reached 0 markers
 
 Every one of the 155 slew misses is a lane output receiver of a tile crossing, as in top-route-14. `routing`, DRC, LVS, IR, slack, `levels` and `record` pass, so the top is two checks from sign-off. The clock slew miss is new: the 10 pins are the loads of one leaf of the row gap's tap `gap_3_2` (`clknet_3_7__leaf_clk_tap_gap_3_2_0_net`, a BUFx12 driving statistics registers of lane 4), at 84.4 ps at TT against 60 ps. Top-route-14's tree, on the same floorplan with the old tile, passed. The leaf's wire was not traced.
 
+The top's own checks, run by `make signoff` after the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, the top's 72 chains and the tile's 8
+     - pass
+   * - SLVT share
+     - pass, 9.2% of the top's own cells, 12.0% flat
+   * - channels and bands
+     - pass, row channels 9.94 um, row gap 12.00 um, bands at most 11.88 um
+   * - flat timing, func and shift at SS and FF
+     - pass: func setup +27.2 ps at SS, hold +21.5 ps at SS and +3.4 ps at FF (a crossing), shift hold +21.5 ps at SS
+   * - clock (`check-clock-top`)
+     - miss, 22 items: every lane's output registers lie 47.7 to 54.9 ps at SS from the tile registers behind its `out_*` pins against 44.4 ps (up to 49.8 ps at FF); the skew over the top's registers is 77.5 ps at SS; the eight lane input clock gate groups span 30.3 to 35.1 ps at SS against 25 ps. The tile pins arrive at 252.6 to 257.1 ps at SS, the latest tile register at 500.9 ps against 530 ps, and every lane's input registers pass (31.9 to 37.2 ps at SS).
+   * - the failing cases of every own check
+     - pass
+
+IR_AND_TRAFFIC
+
 Not run at this record
 ----------------------
 
-* The top's own checks (scan shift, SLVT share, channels, clock, IR on the sign-off's power, flat timing) and the IR maps at the traffic envelope of release-7's netlists, which `make signoff` runs after the sign-off and which were running when this record was written.
 * `signoff run --release` at either level, since the top is not signed off.
-
-`release_7_top_layout.png` is the top drawn from its final GDS by `flow/draw_top.py --outline`, below the M6 to M9 straps.

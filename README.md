@@ -12,7 +12,7 @@ The design is **not signed off**: `riesa_tile` is, `riesa_top` is not, and no re
 
 Run release-7 (a clean clone at commit d8af103, moved to 20a49d0 before its second phase; see runs/release_7.rst) rebuilt the tile with its M5 straps at 2.7 um, half the kit's pitch, and its `signoff run` gives **SIGNOFF PASS** at `riesa_tile`. The denser straps take the tile's worst drop at the lane output drivers from 0.728% to 0.306% (VDD, at 1.25 times the sign-off's power). The tile's own checks pass but the clock insertion at SS (267.1 ps against the plan's 250 ps; the skew now passes) and the views' clock to output (15.87 ps against 5 ps).
 
-Release-7's top, on release-6's floorplan with the new tile, routed to 0 markers in eight passes with no wire on M8, and its ECO route ended clean. Its `signoff run` gives SIGNOFF FAIL at `riesa_top` with 28 checks passed (`routing`, DRC, LVS, IR, slack, `levels` and `record` among them), `electrical` open on 155 lane output receivers of tile crossings (worst 634.8 ps against 320 ps), and `clocks` failed on one leaf of the row gap whose 10 registers see 84.4 ps of clock slew at TT against 60 ps. The top's own checks were running when this README was written.
+Release-7's top, on release-6's floorplan with the new tile, routed to 0 markers in eight passes with no wire on M8, and its ECO route ended clean. Its `signoff run` gives SIGNOFF FAIL at `riesa_top` with 28 checks passed (`routing`, DRC, LVS, IR, slack, `levels` and `record` among them), `electrical` open on 155 lane output receivers of tile crossings (worst 634.8 ps against 320 ps), and `clocks` failed on one leaf of the row gap whose 10 registers see 84.4 ps of clock slew at TT against 60 ps. Its own checks pass but the clock check: scan shift through all 80 chains, SLVT share, channels and flat timing in both modes at SS and FF pass, and the lane output registers lie up to 54.9 ps from their tile registers against 44.4 ps.
 
 The crossing receivers miss because the global router sends about 291 of the 492 south-tile outputs up a channel instead of over the north tile (139 misses in run top-route-14, worst 670.2 ps). Route guides over the tiles stall in the detailed route. In run top-route-15 the last markers were crossings on the M7 track beside a supply strap, which the kit's spacing table forbids for a wire next to a strap, and the router's jogs onto the tiles' M6 to escape it. Guided routes now block those tracks before pin access. Run top-route-16 tests that, and had not reached the passes where the earlier guided routes stalled when this README was written.
 
@@ -20,8 +20,8 @@ IR is judged on the envelope of the traffics' gate-level power, every instance a
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, core | 1.125 GHz at SS with OCV | tile setup +24.0 ps, top +38.7 ps (release-7); flat +27.8 ps (release-5) | release-7, release-5 |
-| Hold | met at SS and FF | tile +6.8 ps, top +10.0 ps at FF (release-7); flat +6.6 ps at FF and +26.2 ps at SS in func (release-5) | release-7, release-5 |
+| Clock, core | 1.125 GHz at SS with OCV | tile setup +24.0 ps, top +38.7 ps, flat +27.2 ps | release-7 |
+| Hold | met at SS and FF | tile +6.8 ps, top +10.0 ps at FF; flat +3.4 ps at FF and +21.5 ps at SS in func | release-7 |
 | Throughput | 144 coded bits per cycle per tile | 144 (`FIGURE lane_coded_bits_per_cycle`) | bench `test=workload` |
 | Latency | at most 19 cycles | 18 cycles for every frame | every bench run |
 | Tile cells | about 27,000 | 45,087 placed (40,228 at synthesis) | release-7 |
@@ -29,8 +29,8 @@ IR is judged on the envelope of the traffics' gate-level power, every instance a
 | Tile utilization | 54% | 55.39% placed (59.72% final density after tree, hold and repair cells) | release-7 |
 | Tile outline | at most 13,160 um2 | 114.48 um square, 13,106 um2 | release-7 |
 | Top outline | at most 136,200 um2 | 501.77 x 266.76 um, 133,852 um2 | release-7 |
-| SLVT share | at most 28% of cells | 12.3% in the tile (release-7), 9.8% in the top's own cells and 12.1% flat (release-4) | release-7, release-4 |
-| Top channels | at most 12 um | 9.94 um in a row, 12.00 um between rows | release-4 |
+| SLVT share | at most 28% of cells | 12.3% in the tile, 9.2% in the top's own cells, 12.0% flat | release-7 |
+| Top channels | at most 12 um | 9.94 um in a row, 12.00 um between rows, bands at most 11.88 um | release-7 |
 | Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | sign-off 0.274% at the workload power; own map on the sign-off's power 0.306% VDD and 0.343% VSS at 1.25 times (release-7); at the traffic envelope 0.394% VDD and 0.341% VSS with the new grid on release-5's layout, 0.938% VDD (miss) with the old | release-7, tile-grid-1 |
 | Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577% (release-7); own map on the sign-off's power, with the tiles, 2.723% VDD and 2.650% VSS at 1.25 times (release-4); at the traffic envelope with the old tile grid, **3.566% VDD and 3.466% VSS** (miss), about 3.02% and 3.10% with the new tile grid (estimate from the two maps) | release-7, release-4, tile-grid-1 |
 | Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.86 mW per tile and 448.4 mW for the die at TT (release-7); gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4); envelope 69.53 mW per tile, 584.0 mW for the die | release-7, traffic-4, tile-grid-1 |
@@ -45,7 +45,7 @@ The rows that name release-4 come from own checks that were not run on a later t
 
 - Lane output crossings (`electrical` at the top): 139 crossing receivers miss the slew limit (worst 670.2 ps against 320 ps in top-route-14), because the global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell before any net (its rule for a layer above a blockage, and the straps) and sends 291 of the 492 south-tile outputs up a channel on M3 (run top-gr-1). Route guides over the tiles (flow/crossing_guides.tcl) take the crossings onto M7, but the detailed route stalls with them, at 208 markers in pass 4 of run top-route-15 on release-6's floorplan. Its marker report shows crossings on the M7 track beside a strap (the strap's width wants 0.072 um of space, that track leaves 0.032 um) and jogs onto the tiles' M6 around them. Guided routes now block those tracks before pin access (commit 8b7f764), and run top-route-16 tests that. The guides stay off by default until a guided route reaches 0 markers.
 - The top's clock slew (`clocks` at the top): in release-7 one leaf of the row gap's tap `gap_3_2`, a BUFx12 into 10 statistics registers of lane 4, gives them 84.4 ps of clock slew at TT against 60 ps. Top-route-14's tree on the same floorplan passed. The leaf's wire has not been traced.
-- The top's clock (own check): on release-5's routed top the tile pins arrive within 3.1 ps of each other at SS, the latest tile register at 505.3 ps against 530 ps, and the port registers within 20.3 ps of the mean. The lane input registers lie within 37.4 to 43.5 ps of the tile registers that they meet, but the lane output registers lie 47.6 to 55.2 ps at SS from theirs, against 44.4 ps. In top-route-14 the lane output registers of all lanes spanned 36.0 ps at the tree stage (492.5 to 528.5 ps at SS, against a target of 501.6 ps), and once routed each lane spans 27 to 57 ps and the group lies about 30 ps earlier against its tile pins, so shifting the north band's taps alone would not bring every lane inside. The skew over all top registers (80.9 ps at SS) and the lane input clock gate groups (31 to 38 ps against 25 ps) also miss. The tree leaves 4,085 hold buffers, most of them padding the lane and scan inputs.
+- The top's clock (own check): on release-7's routed top the tile pins arrive within 4.5 ps of each other at SS, the latest tile register at 500.9 ps against 530 ps, and every lane's input registers lie within 31.9 to 37.2 ps of the tile registers that they meet. The lane output registers lie 47.7 to 54.9 ps at SS from theirs, against 44.4 ps. In top-route-14 the lane output registers of all lanes spanned 36.0 ps at the tree stage (492.5 to 528.5 ps at SS, against a target of 501.6 ps), and once routed each lane spans 27 to 57 ps and the group lies about 30 ps earlier against its tile pins, so shifting the north band's taps alone would not bring every lane inside. The skew over all top registers (77.5 ps at SS) and the lane input clock gate groups (30.3 to 35.1 ps against 25 ps) also miss. The tree leaves 4,223 hold buffers, most of them padding the lane and scan inputs.
 - The tile's clock: 238.4 to 267.1 ps of insertion at SS against the plan's own bound of 250 ps (release-7). The tile's views give one clock to output per pin, up to 15.87 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
 - IR at the traffic envelope: the top with its tiles misses 3% on release-5's netlists (3.566% VDD), and about 0.1% would remain with the new tile grid. The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
 - ECO routes: a detailed route of a routed database in a fresh session reworks the whole block. The tile's ECO in release-7 sized two drivers and its route then took five passes over the whole tile. At the top it can meet pins without access points (DRT-1231) on nets that the ECO did not touch, and the next session then routes again.
