@@ -133,7 +133,7 @@ The top's own checks, run by `make signoff` after the sign-off:
    * - the failing cases of every own check
      - pass
 
-IR_AND_TRAFFIC
+The IR maps on the sign-off's power and at the traffic envelope of release-7's netlists were running when this record was written.
 
 Not run at this record
 ----------------------
