@@ -133,7 +133,12 @@ The top's own checks, run by `make signoff` after the sign-off:
    * - the failing cases of every own check
      - pass
 
-The IR maps on the sign-off's power and at the traffic envelope of release-7's netlists were running when this record was written.
+The own IR maps at 1.25 times the sign-off's power pass at both levels: the tile 0.306% (VDD) and 0.343% (VSS) against 0.75%, the top alone 2.005% and 2.102% against 2.25%, and the top with its tiles 2.311% and 2.445% against 3% (release-4, with the old tile grid: 2.723% and 2.650%)::
+
+    riesa_top VDD with the blocks' own drop: worst 16.178 mV (2.311%) at (335.07, 252.57) um, g_lane[5].u_tile.FILLER_414_1336, against 3.0%
+    riesa_top VSS with the blocks' own drop: worst 17.113 mV (2.445%) at (305.15, 179.40) um, g_lane[5].u_tile.clkbuf_2_0_0_clk_regs, against 3.0%
+
+The IR maps at the traffic envelope of release-7's netlists were running when this record was written.
 
 Not run at this record
 ----------------------

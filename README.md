@@ -32,14 +32,14 @@ IR is judged on the envelope of the traffics' gate-level power, every instance a
 | SLVT share | at most 28% of cells | 12.3% in the tile, 9.2% in the top's own cells, 12.0% flat | release-7 |
 | Top channels | at most 12 um | 9.94 um in a row, 12.00 um between rows, bands at most 11.88 um | release-7 |
 | Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | sign-off 0.274% at the workload power; own map on the sign-off's power 0.306% VDD and 0.343% VSS at 1.25 times (release-7); at the traffic envelope 0.394% VDD and 0.341% VSS with the new grid on release-5's layout, 0.938% VDD (miss) with the old | release-7, tile-grid-1 |
-| Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577% (release-7); own map on the sign-off's power, with the tiles, 2.723% VDD and 2.650% VSS at 1.25 times (release-4); at the traffic envelope with the old tile grid, **3.566% VDD and 3.466% VSS** (miss), about 3.02% and 3.10% with the new tile grid (estimate from the two maps) | release-7, release-4, tile-grid-1 |
+| Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577%; own map on the sign-off's power 2.005% VDD and 2.102% VSS alone, with the tiles 2.311% and 2.445% at 1.25 times (release-7); at the traffic envelope with the old tile grid, **3.566% VDD and 3.466% VSS** (miss), about 3.02% and 3.10% with the new tile grid (estimate from the two maps) | release-7, tile-grid-1 |
 | Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.86 mW per tile and 448.4 mW for the die at TT (release-7); gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4); envelope 69.53 mW per tile, 584.0 mW for the die | release-7, traffic-4, tile-grid-1 |
 | Routing | no violation | tile 0, top 0 with no wire on M8 (release-7) | release-7 |
 | DRC and LVS | no class beyond a stock block's | both levels pass | release-7 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | release-7 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL, `clocks` failed (one leaf's slew) and `electrical` open (crossing receivers) | release-7 |
 
-The rows that name release-4 come from own checks that were not run on a later top; the tops of release-4 to release-7 share a floorplan.
+The tops of release-4 to release-7 share a floorplan.
 
 ## Open items
 
