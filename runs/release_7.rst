@@ -138,7 +138,16 @@ The own IR maps at 1.25 times the sign-off's power pass at both levels: the tile
     riesa_top VDD with the blocks' own drop: worst 16.178 mV (2.311%) at (335.07, 252.57) um, g_lane[5].u_tile.FILLER_414_1336, against 3.0%
     riesa_top VSS with the blocks' own drop: worst 17.113 mV (2.445%) at (305.15, 179.40) um, g_lane[5].u_tile.clkbuf_2_0_0_clk_regs, against 3.0%
 
-The IR maps at the traffic envelope of release-7's netlists were running when this record was written.
+At the envelope of the four traffics' gate-level power on release-7's netlists (69.88 mW per tile, 586.8 mW for the die, `make traffic-envelope-ir`), the tile reads 0.394% (VDD) and 0.380% (VSS) against its 0.75% share, and the top misses, by 0.034% and 0.147% with its tiles, as run tile-grid-1 estimated::
+
+    riesa_top VDD: worst drop 18.483 mV (2.640%) at 1.25 times the workload power, at (319.03, 197.47) um, g_lane[5].u_tile
+    riesa_top VDD with the blocks' own drop: worst 21.240 mV (3.034%) at (335.07, 252.57) um, g_lane[5].u_tile.FILLER_414_1336, against 3.0%
+    riesa_top VSS: worst drop 19.371 mV (2.767%) at 1.25 times the workload power, at (319.03, 197.08) um, g_lane[5].u_tile
+    riesa_top VSS with the blocks' own drop: worst 22.028 mV (3.147%) at (305.15, 179.40) um, g_lane[5].u_tile.clkbuf_2_0_0_clk_regs, against 3.0%
+
+The failing case of the traffic power run (a scope that names no tile) was refused as it must be.
+
+`make signoff` ran from 07:47 to 14:24, 6 h 37 min, with the tile's ECO route reworking the whole tile (about 1 h) and guided trial routes beside it.
 
 Not run at this record
 ----------------------

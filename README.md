@@ -16,7 +16,7 @@ Release-7's top, on release-6's floorplan with the new tile, routed to 0 markers
 
 The crossing receivers miss because the global router sends about 291 of the 492 south-tile outputs up a channel instead of over the north tile (139 misses in run top-route-14, worst 670.2 ps). Route guides over the tiles stall in the detailed route. In run top-route-15 the last markers were crossings on the M7 track beside a supply strap, which the kit's spacing table forbids for a wire next to a strap, and the router's jogs onto the tiles' M6 to escape it. Guided routes now block those tracks before pin access. Run top-route-16 tests that, and had not reached the passes where the earlier guided routes stalled when this README was written.
 
-IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-5's netlists the top with its tiles read 3.566% (VDD) and 3.466% (VSS) at 1.25 times against 3%. The new tile grid takes the tile's part from 0.938% to 0.394% on the same layout, which leaves about 3.02% and 3.10%, and about 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). Every miss stands in `signoff/pending` with its figure and cause.
+IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-7's netlists the top with its tiles reads 3.034% (VDD) and 3.147% (VSS) at 1.25 times the envelope against 3% (3.566% and 3.466% on release-5's, with the old tile grid), the tile 0.394% and 0.380%. About 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). On the sign-off's power the own maps pass at both levels (2.311% and 2.445% with the tiles). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,9 +31,9 @@ IR is judged on the envelope of the traffics' gate-level power, every instance a
 | Top outline | at most 136,200 um2 | 501.77 x 266.76 um, 133,852 um2 | release-7 |
 | SLVT share | at most 28% of cells | 12.3% in the tile, 9.2% in the top's own cells, 12.0% flat | release-7 |
 | Top channels | at most 12 um | 9.94 um in a row, 12.00 um between rows, bands at most 11.88 um | release-7 |
-| Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | sign-off 0.274% at the workload power; own map on the sign-off's power 0.306% VDD and 0.343% VSS at 1.25 times (release-7); at the traffic envelope 0.394% VDD and 0.341% VSS with the new grid on release-5's layout, 0.938% VDD (miss) with the old | release-7, tile-grid-1 |
-| Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577%; own map on the sign-off's power 2.005% VDD and 2.102% VSS alone, with the tiles 2.311% and 2.445% at 1.25 times (release-7); at the traffic envelope with the old tile grid, **3.566% VDD and 3.466% VSS** (miss), about 3.02% and 3.10% with the new tile grid (estimate from the two maps) | release-7, tile-grid-1 |
-| Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.86 mW per tile and 448.4 mW for the die at TT (release-7); gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4); envelope 69.53 mW per tile, 584.0 mW for the die | release-7, traffic-4, tile-grid-1 |
+| Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | sign-off 0.274% at the workload power; own maps at 1.25 times 0.306% VDD and 0.343% VSS on the sign-off's power and 0.394% VDD and 0.380% VSS at the traffic envelope (release-7); 0.938% VDD (miss) at the envelope with the old grid | release-7, tile-grid-1 |
+| Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577%; own map on the sign-off's power 2.005% VDD and 2.102% VSS alone, with the tiles 2.311% and 2.445% at 1.25 times (release-7); at the traffic envelope, the top alone **2.640% VDD and 2.767% VSS** (miss) and with the tiles **3.034% VDD and 3.147% VSS** (miss) (release-7); 3.566% and 3.466% with the old tile grid | release-7, tile-grid-1 |
+| Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.86 mW per tile and 448.4 mW for the die at TT (release-7); gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4); envelope 69.88 mW per tile, 586.8 mW for the die (release-7) | release-7, traffic-4 |
 | Routing | no violation | tile 0, top 0 with no wire on M8 (release-7) | release-7 |
 | DRC and LVS | no class beyond a stock block's | both levels pass | release-7 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | release-7 |
@@ -47,7 +47,7 @@ The tops of release-4 to release-7 share a floorplan.
 - The top's clock slew (`clocks` at the top): in release-7 one leaf of the row gap's tap `gap_3_2`, a BUFx12 into 10 statistics registers of lane 4, gives them 84.4 ps of clock slew at TT against 60 ps. Top-route-14's tree on the same floorplan passed. The leaf's wire has not been traced.
 - The top's clock (own check): on release-7's routed top the tile pins arrive within 4.5 ps of each other at SS, the latest tile register at 500.9 ps against 530 ps, and every lane's input registers lie within 31.9 to 37.2 ps of the tile registers that they meet. The lane output registers lie 47.7 to 54.9 ps at SS from theirs, against 44.4 ps. In top-route-14 the lane output registers of all lanes spanned 36.0 ps at the tree stage (492.5 to 528.5 ps at SS, against a target of 501.6 ps), and once routed each lane spans 27 to 57 ps and the group lies about 30 ps earlier against its tile pins, so shifting the north band's taps alone would not bring every lane inside. The skew over all top registers (77.5 ps at SS) and the lane input clock gate groups (30.3 to 35.1 ps against 25 ps) also miss. The tree leaves 4,223 hold buffers, most of them padding the lane and scan inputs.
 - The tile's clock: 238.4 to 267.1 ps of insertion at SS against the plan's own bound of 250 ps (release-7). The tile's views give one clock to output per pin, up to 15.87 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
-- IR at the traffic envelope: the top with its tiles misses 3% on release-5's netlists (3.566% VDD), and about 0.1% would remain with the new tile grid. The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
+- IR at the traffic envelope: the top with its tiles misses 3% by 0.034% (VDD) and 0.147% (VSS) on release-7's netlists, and the top alone misses its 2.25% share (2.640% and 2.767%). The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
 - ECO routes: a detailed route of a routed database in a fresh session reworks the whole block. The tile's ECO in release-7 sized two drivers and its route then took five passes over the whole tile. At the top it can meet pins without access points (DRT-1231) on nets that the ECO did not touch, and the next session then routes again.
 - Mutant survivors at the top: `rtl/statistic_counter.sv:39` (bit 16 of a corrected-bits counter's upper carry stuck at 0) needs a count past 2^32 corrected bits, and `rtl/statistic_counter.sv:51` (bit 7 of a failed-frames counter's upper part stuck at 0) a count past 2^23, about 8 million frames. A test that preloads the counters was written and caught the second, but the sign-off refuses a bench that reaches inside the design, and the preload cannot build on the netlists of the gate-level runs, so it was not added. The bars allow for long counters (48 of 50 caught).
 - The four-state run reads the RTL through a copy in which the shift-table lookups call the package's function, because Icarus 13 misreads array parameters.
@@ -81,4 +81,4 @@ make -j2 signoff        # both levels, the whole signoff run at each, the own ch
 
 `make ci` runs the model tests and the shift-search check, `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top's mutants as a run of their own, started first), the tile flow through global placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal placement or an unconnected supply), the floorplan and scan check with its deliberately bad input, and `signoff run --early` on both levels. `.ci/run` in a clean clone with an empty HOME passed in 758 s at commit 9e16e29, niced beside release-7's top ECO route at 12 threads and a top route at 4 threads (544 s at commit 1e8e527 on an idle machine). Later commits change only records and documents.
 
-`make signoff` took 4 h 35 min in run release-1, and its steps took 4 h 25 min to the top's sign-off in run release-4 (about 4 h 50 min with the own checks). It rebuilds both levels from a clean checkout to GDS, the ECO stages included, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the own checks: scan shift through every chain, SLVT share, placed utilization and channels, clock skew and insertion, the tile views against the tile, the Icarus four-state reset run, the IR maps of both rails at both levels on the sign-off's power and on the envelope of four traffics' gate-level power, and flat timing, each also on its deliberately bad input. `make traffic-power traffic-ir` compares the virus with other traffic by instance power and IR. Stages are redone when the content of their inputs changes. `THREADS` (default 4) pins the thread count of placement and global route; the later tile stages (6 threads) and the top (12) pin their own counts in their make rules. `build/` may be a link to a cache folder.
+`make signoff` took 6 h 37 min in run release-7 (with guided trial routes beside it), 4 h 35 min in run release-1, and 4 h 25 min to the top's sign-off in run release-4. It rebuilds both levels from a clean checkout to GDS, the ECO stages included, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the own checks: scan shift through every chain, SLVT share, placed utilization and channels, clock skew and insertion, the tile views against the tile, the Icarus four-state reset run, the IR maps of both rails at both levels on the sign-off's power and on the envelope of four traffics' gate-level power, and flat timing, each also on its deliberately bad input. `make traffic-power traffic-ir` compares the virus with other traffic by instance power and IR. Stages are redone when the content of their inputs changes. `THREADS` (default 4) pins the thread count of placement and global route; the later tile stages (6 threads) and the top (12) pin their own counts in their make rules. `build/` may be a link to a cache folder.
