@@ -8,4 +8,49 @@ Run top-route-16 repeats run top-route-15 (the tree database of top-route-14, gu
 
 Setup at SS was -5.9 ps on global-route parasitics before the repair and +12.5 ps after it.
 
-The first session ran at 4 threads beside release-7's top. Its pass 0 ended with 43,523 markers, against 35,256 without the blockages, and the kernel stopped it for memory at the start of pass 1 (19.1 GB, with the highest OOM score, while release-7's ECO route and a CI run ran beside it). A second session at 8 threads was running when this record was written. Whether the blockages take away the M7 spacing and M6 short markers of top-route-15 is therefore not known yet.
+The first two sessions (at 4 and 8 threads) were stopped by the kernel for memory in passes 1 and 0, while release-7's ECO route ran beside them; each had the highest OOM score. The third, at 8 threads, ran alone with release-7's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+   * - Markers, top-route-16
+     - 43,523
+     - 4,773
+     - 1,895
+   * - Markers, top-route-15
+     - 35,256
+     - 4,626
+     - 2,246
+
+The blockages cost markers at first, since they take two tracks at every strap, but by pass 2 the classes that held top-route-15 are almost gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers on M6, V6 and M7, pass 2
+     - top-route-15
+     - top-route-16
+   * - M7 spacing to a supply strap
+     - 88
+     - 0
+   * - M6 short with a tile's blockage
+     - 75
+     - 4
+   * - M6 short with a tile's M6 strap
+     - 59
+     - 5
+   * - V6 cut spacing
+     - 40
+     - 33
+   * - M7 short between crossings, long
+     - 6
+     - 15
+   * - all on M6, V6 and M7
+     - 291
+     - 62
+
+The other 1,833 markers of pass 2 lie on M1 to M4 (M2 1,007, M3 530, M4 231), mostly at the guides' ends in the bands and the row gap, where earlier passes cleared them.
