@@ -788,12 +788,12 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - Release run 7
    * - top-route-16
      - top
-     - as top-route-15 with the M7 tracks beside the straps blocked; the first session was stopped by the kernel for memory in pass 1, the second was running at the record
+     - as top-route-15 with the M7 tracks beside the straps blocked; 1 marker after seven passes (a run limit), every crossing over the tile on M7; no ECO or sign-off
      - 12.5 (global route)
      - 0
-     - n/a
+     - 8.3 (FF, global route)
      - 0
-     - 43,523 (pass 0)
+     - 1 (pass 6)
      - n/a
      - Crossing guides with the strap tracks blocked
    * - release-7
