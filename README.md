@@ -14,7 +14,7 @@ Run release-7 (a clean clone at commit d8af103, moved to 20a49d0 before its seco
 
 Release-7's top, on release-6's floorplan with the new tile, routed to 0 markers in eight passes with no wire on M8, and its ECO route ended clean. Its `signoff run` gives SIGNOFF FAIL at `riesa_top` with 28 checks passed (`routing`, DRC, LVS, IR, slack, `levels` and `record` among them), `electrical` open on 155 lane output receivers of tile crossings (worst 634.8 ps against 320 ps), and `clocks` failed on one leaf of the row gap whose 10 registers see 84.4 ps of clock slew at TT against 60 ps. Its own checks pass but the clock check: scan shift through all 80 chains, SLVT share, channels and flat timing in both modes at SS and FF pass, and the lane output registers lie up to 54.9 ps from their tile registers against 44.4 ps.
 
-The crossing receivers miss because the global router sends about 291 of the 492 south-tile outputs up a channel instead of over the north tile (139 misses in run top-route-14, worst 670.2 ps). Route guides over the tiles stall in the detailed route. In run top-route-15 the last markers were crossings on the M7 track beside a supply strap, which the kit's spacing table forbids for a wire next to a strap, and the router's jogs onto the tiles' M6 to escape it. Guided routes now block those tracks before pin access. Run top-route-16 tests that, and had not reached the passes where the earlier guided routes stalled when this README was written.
+The crossing receivers miss because the global router sends about 291 of the 492 south-tile outputs up a channel instead of over the north tile (139 misses in run top-route-14, worst 670.2 ps, every one on a channel route). Route guides over the tiles stall in the detailed route. In run top-route-15 the last markers were crossings on the M7 track beside a supply strap, which the kit's spacing table forbids for a wire next to a strap, and the router's jogs onto the tiles' M6 to escape it. Guided routes now block those tracks before pin access, and in run top-route-16 the guided route fell to one marker (an M3 spacing in the north band, after seven passes, a limit of that run) with every crossing over its tile on M7. Every one of top-route-14's slew misses was a channel route. The guides stay off by default until a guided top has been through its ECO and sign-off.
 
 IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-7's netlists the top with its tiles reads 3.034% (VDD) and 3.147% (VSS) at 1.25 times the envelope against 3% (3.566% and 3.466% on release-5's, with the old tile grid), the tile 0.394% and 0.380%. About 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). On the sign-off's power the own maps pass at both levels (2.311% and 2.445% with the tiles). Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -43,7 +43,7 @@ The tops of release-4 to release-7 share a floorplan.
 
 ## Open items
 
-- Lane output crossings (`electrical` at the top): 139 crossing receivers miss the slew limit (worst 670.2 ps against 320 ps in top-route-14), because the global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell before any net (its rule for a layer above a blockage, and the straps) and sends 291 of the 492 south-tile outputs up a channel on M3 (run top-gr-1). Route guides over the tiles (flow/crossing_guides.tcl) take the crossings onto M7, but the detailed route stalls with them, at 208 markers in pass 4 of run top-route-15 on release-6's floorplan. Its marker report shows crossings on the M7 track beside a strap (the strap's width wants 0.072 um of space, that track leaves 0.032 um) and jogs onto the tiles' M6 around them. Guided routes now block those tracks before pin access (commit 8b7f764), and run top-route-16 tests that. The guides stay off by default until a guided route reaches 0 markers.
+- Lane output crossings (`electrical` at the top): 139 crossing receivers miss the slew limit (worst 670.2 ps against 320 ps in top-route-14), because the global router counts M7 over a tile at 7.0 of its 8.9 tracks a gcell before any net (its rule for a layer above a blockage, and the straps) and sends 291 of the 492 south-tile outputs up a channel on M3 (run top-gr-1). Route guides over the tiles (flow/crossing_guides.tcl) take the crossings onto M7, but the detailed route stalls with them, at 208 markers in pass 4 of run top-route-15 on release-6's floorplan. Its marker report shows crossings on the M7 track beside a strap (the strap's width wants 0.072 um of space, that track leaves 0.032 um) and jogs onto the tiles' M6 around them. Guided routes now block those tracks before pin access (commit 8b7f764), and run top-route-16 then fell to one marker in seven passes with all 1,076 crossings over their tiles on M7 (130.9 um on average for the south-tile outputs against 206.4 um for those that climbed a channel). The guides stay off by default until a guided top has been through its ECO and sign-off.
 - The top's clock slew (`clocks` at the top): in release-7 one leaf of the row gap's tap `gap_3_2`, a BUFx12 into 10 statistics registers of lane 4, gives them 84.4 ps of clock slew at TT against 60 ps. Top-route-14's tree on the same floorplan passed. The leaf's wire has not been traced.
 - The top's clock (own check): on release-7's routed top the tile pins arrive within 4.5 ps of each other at SS, the latest tile register at 500.9 ps against 530 ps, and every lane's input registers lie within 31.9 to 37.2 ps of the tile registers that they meet. The lane output registers lie 47.7 to 54.9 ps at SS from theirs, against 44.4 ps. In top-route-14 the lane output registers of all lanes spanned 36.0 ps at the tree stage (492.5 to 528.5 ps at SS, against a target of 501.6 ps), and once routed each lane spans 27 to 57 ps and the group lies about 30 ps earlier against its tile pins, so shifting the north band's taps alone would not bring every lane inside. The skew over all top registers (77.5 ps at SS) and the lane input clock gate groups (30.3 to 35.1 ps against 25 ps) also miss. The tree leaves 4,223 hold buffers, most of them padding the lane and scan inputs.
 - The tile's clock: 238.4 to 267.1 ps of insertion at SS against the plan's own bound of 250 ps (release-7). The tile's views give one clock to output per pin, up to 15.87 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
