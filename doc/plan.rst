@@ -245,8 +245,10 @@ The tile tree is built on M5 wire estimates from SLVT BUFx4, BUFx8 and BUFx12 bu
 
 We judge the tree with extracted parasitics in mode `func` at SS and FF, without derates, by the arrival of the rising edge at every register clock pin. Insertion is the late arrival. Skew is the latest late arrival less the earliest early one.
 
+Even without derates the early arrival is not the late one. The kit gives each input pin a capacitance range, and the timer takes the low end for early arrivals, which puts them about 4.5% ahead of the late ones over the whole path (21 to 23 ps at the top's 480 to 500 ps at SS, `scripts/clock_tree.tcl` on run top-route-18). Between two registers the timer removes the part of that difference that lies on their shared path, as clock reconvergence pessimism.
+
 * The skew over all registers of a clock is at most 5% of its period (44 ps for `clk`, 200 ps for `reg_clk`). Port budgets count from the mean arrival, and the sign-off allows a port register 5% of the period from it, so holding every register of the clock to the same spread keeps each one inside that window.
-* The skew among the registers behind one clock gate is at most 25 ps, the setup uncertainty, because such a group shares a gate and a local tree.
+* The skew among the registers behind one clock gate is at most 25 ps, the setup uncertainty, because such a group shares a gate and a local tree. The early and late difference at the gate's output is taken off, since every pair of the group shares at least the path to that point.
 * The insertion delay is at most 250 ps in the tile. The 5% early and late derates cost about 10% of the clock path that launch and capture do not share, and 250 ps keeps that cost within the 25 ps setup uncertainty.
 * At the top the limit is 530 ps, for the top's own registers and for the tile registers (the clock pin's arrival plus the tile view's latest clock tree path). This is the tile's 250 ps plus the top's trunk of at most 280 ps (below).
 * Each lane's input and output registers and its tile's registers lie within 5% of the period (44 ps) of one another, the tile registers taken as the clock pin's arrival plus the tile view's minimum and maximum clock tree path.

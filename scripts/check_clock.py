@@ -107,7 +107,7 @@ def run_sta(args, corner, libraries, spef, out, design=None, netlists=None, sdc=
 def read_arrivals(path):
     if not os.path.exists(path):
         raise CheckError(f"sta wrote no {path}")
-    data = {"periods": {}, "registers": {}, "macros": [], "port_registers": {}, "unannotated": None,
+    data = {"periods": {}, "registers": {}, "macros": [], "port_registers": {}, "gates": {}, "unannotated": None,
             "spef_warnings": None}
     ended = False
     for number, line in enumerate(open(path), 1):
@@ -124,6 +124,8 @@ def read_arrivals(path):
             data["registers"].setdefault(words[1], []).append((words[2], float(words[3]), float(words[4]), words[5]))
         elif words[:1] == ["port_register"] and len(words) == 3:
             data["port_registers"].setdefault(words[1], set()).add(words[2])
+        elif words[:1] == ["gate"] and len(words) == 5:
+            data["gates"][words[1]] = (float(words[3]), float(words[4]))
         elif words[:1] == ["macro"] and len(words) == 5:
             data["macros"].append((words[1], words[2], float(words[3]), float(words[4])))
         elif words == ["end"]:
@@ -142,7 +144,19 @@ def skew(items):
     return max(late for late, _ in items) - min(early for _, early in items)
 
 
-def judge_clock(report, level, corner, clock, period, registers):
+# The kit's pins have a smaller capacitance for early arrivals, so the early
+# arrival falls about 4.5% behind the late one along the whole path, shared or
+# not. Registers behind one gate share the path to its output, and the timer
+# removes that part of the difference as clock reconvergence pessimism. The
+# gap at the gate output is the least that any pair of them shares.
+def gate_credit(gates, group):
+    if group not in gates:
+        raise CheckError(f"sta gave no arrival at the output of clock gate {group}")
+    late, early = gates[group]
+    return late - early
+
+
+def judge_clock(report, level, corner, clock, period, registers, gates):
     late = [item[1] for item in registers]
     limit = INSERTION_MAX_PS[level]
     report.check(f"{corner} {clock} insertion", max(late) <= limit,
@@ -165,9 +179,10 @@ def judge_clock(report, level, corner, clock, period, registers):
             print(f"note: {corner} {clock} ungated registers: {len(items)}, {low:.1f} to {high:.1f} ps, "
                   f"skew {skew(items):.1f}, not judged as a group")
             continue
-        report.check(f"{corner} {clock} group {group}", skew(items) <= GROUP_SKEW_MAX_PS,
-                     f"{len(items)} registers, {low:.1f} to {high:.1f} ps, skew {skew(items):.1f}, "
-                     f"at most {GROUP_SKEW_MAX_PS:.0f} ps")
+        credit = 0.0 if group.startswith("logic:") else gate_credit(gates, group)
+        report.check(f"{corner} {clock} group {group}", skew(items) - credit <= GROUP_SKEW_MAX_PS,
+                     f"{len(items)} registers, {low:.1f} to {high:.1f} ps, skew {skew(items) - credit:.1f} "
+                     f"after the {credit:.1f} ps shared up to the gate, at most {GROUP_SKEW_MAX_PS:.0f} ps")
 
 
 # A lane input register meets the tile registers behind the tile's in_*
@@ -273,7 +288,8 @@ def main():
             for clock in args.clock:
                 if clock not in data["registers"] or clock not in data["periods"]:
                     raise CheckError(f"sta gave no registers of {clock} at {corner}")
-                judge_clock(report, args.level, corner, clock, data["periods"][clock], data["registers"][clock])
+                judge_clock(report, args.level, corner, clock, data["periods"][clock], data["registers"][clock],
+                            data["gates"])
             if args.macro_pin:
                 if len(block_spefs.get(corner, [])) != 1:
                     raise CheckError(f"one block SPEF at {corner} is needed")

@@ -121,7 +121,9 @@ check-clock-top:
 	  --block-spef SS:$(TILE_CHECK_SPEF_SS) --block-spef FF:$(TILE_CHECK_SPEF_FF) \
 	  --sta $(STA) --threads $(THREADS) --out $(OWN)/clock_top | tee $(OWN)/clock_top.log
 
-# One branch of the case drives its three registers through a 1.6 kohm, 60 fF wire.
+# One branch of the case drives its three registers through a 1.6 kohm, 60 fF
+# wire. In the second parasitics the free branches are short and one of the
+# two registers behind the clock gate hangs on a 1.6 kohm, 30 fF wire.
 check-clock-fails:
 	$(call expect_failure,$(OWN)/clock_long_wire.log,\
 	  $(PYTHON) scripts/check_clock.py clock_long_wire --level tile --netlist tests/cases/clock_long_wire.v \
@@ -129,6 +131,12 @@ check-clock-fails:
 	  --spef FF:tests/cases/clock_long_wire.spef $(clock_liberty) --clock clk --sta $(STA) --threads $(THREADS) \
 	  --out $(OWN)/clock_long_wire,\
 	  ^FAIL SS clk skew: )
+	$(call expect_failure,$(OWN)/clock_gate_wire.log,\
+	  $(PYTHON) scripts/check_clock.py clock_long_wire --level tile --netlist tests/cases/clock_long_wire.v \
+	  --sdc tests/cases/clock_long_wire.sdc --spef SS:tests/cases/clock_gate_wire.spef \
+	  --spef FF:tests/cases/clock_gate_wire.spef $(clock_liberty) --clock clk --sta $(STA) --threads $(THREADS) \
+	  --out $(OWN)/clock_gate_wire,\
+	  ^FAIL SS clk group gate: )
 
 # TIMING MODEL
 # The tile's Liberty views against the tile's own timing at the same corner,

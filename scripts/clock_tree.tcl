@@ -70,6 +70,7 @@ sta::redirect_string_end
 # Each clock pin is traced back through buffers and inverters to its clock
 # gate or port, and every driver on the way must carry parasitics.
 set group_of_net {}
+set gate_outputs {}
 proc driver {net} {
   foreach candidate [get_pins -quiet -of_objects $net] {
     if {[get_property $candidate direction] eq "output"} {
@@ -110,6 +111,7 @@ proc gate_group {pin} {
     if {[string match ICG* $cell]} {
       gate_group [get_pins [get_full_name $inst]/CLK]
       set group [get_full_name $inst]
+      dict set ::gate_outputs $group $name
     } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
       set group [gate_group [get_pins [get_full_name $inst]/A]]
     } else {
@@ -149,6 +151,17 @@ foreach clock $::env(CLOCKS) {
     puts $out [format "register %s %s %.3f %.3f %s" $clock [get_full_name $pin] $late $early [gate_group $pin]]
     dict set ::register_pins [get_full_name $pin] 1
   }
+}
+
+# Clock gate outputs, where the registers behind a gate still share their path
+dict for {group output} $gate_outputs {
+  set pin [get_pins $output]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    fail "no arrival at $output"
+  }
+  puts $out [format "gate %s %s %.3f %.3f" $group $output $late $early]
 }
 
 # PORT REGISTERS
