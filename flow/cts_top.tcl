@@ -520,8 +520,10 @@ proc leaf_times {net corner} {
 # are, at the tile pin's arrival plus the middle of the tile's own tree. Each
 # tap is delayed at its head until its latest leaf reaches that target: in
 # whole buffers first, then by trying the trim cells on its last three delay
-# buffers. Leaves that stay early get buffers of their own in front of their
-# registers.
+# buffers. Leaves that stay early get delay buffers of their own in front of
+# their leaf buffer. Put between the leaf buffer and its registers, a BUFx2
+# drove up to 16 registers at 52 to 66 ps of slew, and once routed those
+# leaves came out up to 26 ps later than at this stage (run top-route-18).
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
@@ -618,10 +620,17 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
       if {$miss <= $tolerance} continue
       set registers [dict get $leaves $leaf]
       incr early
-      set box [[[[$block findNet $leaf] getFirstOutput] getInst] getBBox]
+      set leaf_net [$block findNet $leaf]
+      set driver [[$leaf_net getFirstOutput] getInst]
+      set box [$driver getBBox]
+      set sinks [llength [lmap iterm [$leaf_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+      set loads [lmap iterm $registers { iterm_pin $iterm }]
+      if {[string match BUF* [[$driver getMaster] getName]] && $sinks == [llength $registers]} {
+        set loads [iterm_pin [$driver findITerm A]]
+      }
       for {set stage 0} {$stage < max(1, int($miss / $step))} {incr stage} {
         incr padded
-        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [lmap iterm $registers { iterm_pin $iterm }] \
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads \
           -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clk_leaf_$padded -net_name clk_leaf_${padded}_net
       }
     }
