@@ -26,7 +26,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - Scaling the kit's drop figures to a tile at about 17 mW and a checkerboard of bumps gives 1.8 to 2.1% at the top against its 1.6% share.
      - serious
      - Power estimate raised to 15 to 20 mW per tile. M8 and M9 form a wide power-only mesh fed over each whole pad. The split stays 0.8% and 1.6% until both levels are measured, with the sum held at 2.4%.
-     - IR maps per rail at both levels (runs ir-1 to ir-4, release-1): the tile meets its 0.6% with 0.442% and 0.462%, and the routed top reads 1.895% on VDD against its 1.8% share in the south band (run release-1), so the finding stands open
+     - IR maps per rail at both levels (runs ir-1 to ir-4, release-1, tile-grid-1, release-7), sign-off `ir` at both levels: the routed top read 1.895% on VDD against its 1.8% share in release-1, and after the mesh and channel straps the sign-off reads 1.577% at the top (run top-route-18). At 1.25 times the envelope of the traffics' power the top with its tiles still reads 3.034% (VDD) and 3.147% (VSS) against 3% (release-7), so the finding stays open in `signoff/pending` (`traffic_ir`)
    * - R4
      - Frame A takes engine 0, a partial frame is aborted by an early start that begins frame B. If the rotation advanced at the start of a frame, B would load engine 0 over A before A leaves.
      - moderate
@@ -131,7 +131,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - A south tile drives its lane outputs across the north tile on M7 with no repeater. Extraction gives each crossing 2.8 kohm and 60 fF, mostly coupling to the neighbouring crossings, while the tile's constraints loaded its outputs with 5 fF. The tile's drivers then give slews up to 718 ps at the north band at SS, and 620 slew misses remain after the ECO, which may not touch a crossing.
      - serious
      - The tile's constraints load the lane outputs with the crossing's 60 fF and hold their transition to 100 ps, so every tile sizes its output drivers for the south row and leaves the crossing's own RC room. The plan gives the crossing's figures. Repair left the lane outputs' port buffers beside the output registers, 50 um from the pins (run tile-route-5), so the tile now puts every output port buffer at its pin and makes the lane outputs' buffers BUFx12f.
-     - run release-1 (the miss), runs tile-route-4 and tile-route-5 (the fix), run release-2 (the tile meets its limits and the top's worst falls to 538 ps; still open), runs top-route-8 and top-route-9 (row C13), sign-off `electrical` at both levels
+     - run release-1 (the miss), runs tile-route-4 and tile-route-5 (the fix), run release-2 (the tile meets its limits and the top's worst falls to 538 ps), runs top-route-8 and top-route-9 (row C13), sign-off `electrical` at both levels, which passes at the tile in release-7 and at the top in runs top-route-17 and top-route-18 (worst slew 316.9 ps, not on a crossing)
    * - C10
      - The tile's BUFx12f lane output drivers stand in the core's top rows, 3.4 um above the last M6 pair, which feeds those rows from one side, and the tile's VDD drop reaches 0.736% against its 0.6% share (run release-2).
      - serious
@@ -146,7 +146,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - The ECO's detailed route meets a pin without an access point (DRT-1231) on a net that the ECO did not touch. Called again in the same session, the router keeps the first call's markers and adds its own, and the top's ECO stalled at 921 markers (run release-2).
      - serious
      - The detailed route of the ECO runs in a session of its own, which make starts again on the database with that net's wire removed, up to five sessions.
-     - run top-eco-1 (clean in the third session), the ECO stage of both levels in every release run; in run release-3 the tile's ECO route, which reworks the whole dense tile in every session, stopped twice and was given up, so the fault is open at the tile
+     - run top-eco-1 (clean in the third session), the ECO stage of both levels in every release run. In run release-3 the tile's ECO route, which reworks the whole dense tile in every session, stopped twice and was given up. In release-7 the tile's ECO route finished, in five passes over the whole tile, and the top's ECO in run top-route-18 changed one cell. The whole-block rework stays listed in the README's open items
    * - C13
      - The crossings do not take M7 over the other tile. Of the 480 south-tile outputs of run release-2, 399 ran their 130 um on M3 or M5, in the 1.08 um strip along each tile's east edge that the tile's abstract left open and in the channels, and reached the north band with up to 538 ps of slew. The global router had counted M7 over the tiles as blocked, because it copies a macro's blockage onto the top layer of its range when the macro blocks the layer below.
      - serious
@@ -241,4 +241,4 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - The snapshot of each statistics counter waited for the saturation term, a 33-input AND of the upper part that synthesis maps as a chain of 11 OR gates. With the counters' 53 ps of launch-late skew and a 102 ps delay cell that hold repair put on the shared start of the chain, the top missed setup by 18.2 ps at SS on 17 snapshot registers (run top-route-6).
      - moderate
      - The counter keeps the all-ones flag of its upper part in a register, updated a cycle ahead from the registered carry, so the snapshot mux waits for two gates. The top's hold repair after the tree and in the ECO asks for 100 ps of setup slack at SS, a whole delay cell, before it delays a path.
-     - bench and mutants (`make ci-function-top ci-mutants-top`), the synthesized top's statistics paths (307.6 ps of slack with ideal clocks, from 190.6 ps), sign-off `slack` at the top in run release-2 (setup +40.0 ps at SS; a new hold miss of 0.09 ps on the flag's own path stays open)
+     - bench and mutants (`make ci-function-top ci-mutants-top`), the synthesized top's statistics paths (307.6 ps of slack with ideal clocks, from 190.6 ps), sign-off `slack` at the top in run release-2 (setup +40.0 ps at SS, a hold miss of 0.09 ps on the flag's own path) and in run top-route-18 (setup +32.0 ps at SS, hold +5.8 ps at FF, no miss)
