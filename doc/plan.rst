@@ -262,7 +262,7 @@ The top builds its `clk` tree as a fixed structure and leaves only the local tre
 
 The buffer beside the pin gives the pin a sharp edge on a few um of wire, which is what the tile's view assumes, and makes the channel wire a net between two buffers, which the router keeps on the clock layers. The structure's nets between buffers keep twice the usual spacing on M4 to M7. The kit's routing layers take only rectangles on their grid, so the rule leaves the width alone. In run release-4 each tile pin hung on 65 um of M3 from its branch buffer (83 to 140 ps of slew at the pin), and two trunk nets of equal length in the row gap differed by 20 ps once routed, so the tile pins spread over 43 ps against 3 ps at placement.
 
-The top's registers are grouped by where they stand: the south band, the row gap and the north band by column, the channels by column and side of the gap, and the west band (register file, bridge and reset control) in slices fed from the first column's branch point. A group longer than 64 um is cut into equal pieces, which gives 24 taps. Each tap is a buffer run from its branch point to the middle of its registers. The tree builder builds only below the taps, below the eight lane input clock gates and on `reg_clk`, which keeps its own tree.
+The top's registers are grouped by where they stand: the south band, the row gap and the north band by column, the channels by column and side of the gap, and the west band (register file, bridge and reset control) in slices fed from the first column's branch point. A group longer than 64 um is cut into equal pieces, which gives 23 taps. Each tap is a buffer run from its branch point to the middle of its registers. The tree builder builds only below the taps, below the eight lane input clock gates and on `reg_clk`, which keeps its own tree.
 
 A top register must be clocked when the tile registers that it meets are, which is the tile pin's arrival plus the tile's own tree. The tree builder ignores `set_clock_latency` on pins, so the delay is built in cells. The flow reads the tile's earliest and latest clock tree path from the tile's Liberty views and aims every top register at the mean tile pin arrival plus the middle of the two (251.7 ps at SS and 155.0 ps at FF with the current views). It delays each tap at its head with BUFx2 until the tap's latest leaf reaches the aim at SS, trims the last three delay buffers by cell, and puts buffers in front of leaves that are still early, such as the free lane input registers beside the gated ones. The figures at FF follow from those at SS and are checked, not tuned.
 
