@@ -836,3 +836,13 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - 0
      - 3,995
      - Top with the tree balanced on extracted wire figures
+   * - top-cts-4
+     - top
+     - clock check on top-route-18 with the gate output's early and late difference taken off each gate group (9 misses to 2); clock tree on release-7's placement with early leaves delayed in front of their leaf buffers; detailed route stopped in its first pass
+     - 28.8 (after the tree, estimate)
+     - 0
+     - 8.8 (FF, after the tree, estimate)
+     - n/a
+     - n/a
+     - 3,970
+     - Top clock: gate groups and padded leaves

@@ -14,7 +14,7 @@ Run release-7 (a clean clone at commit d8af103, moved to 20a49d0 before its seco
 
 Release-7's top failed `electrical` (155 crossing receivers over the slew limit, because the global router sent most south-tile outputs up a channel) and `clocks` (one leaf buffer left 58.9 um from its registers). The flow now guides every crossing over the other tile on M7, with the M7 tracks beside the supply straps blocked for the detailed router, moves such a leaf buffer to its registers, and balances the top's clock on the wire figures that extraction gives its double-spaced structure. Run top-route-18 took release-7's placed top and tile through the current tree, route, ECO and finish stages and `signoff run`: every check passed but `record`, which missed only on the cell area, 3.4% under the figure recorded from the previous trial (run top-route-17, without the new wire figures). Run again with `--record`, which writes the run's figures to `runs/signoff.csv` (its `riesa_top` rows now come from top-route-18, the `riesa_tile` rows from release-7), it gives **SIGNOFF PASS** at `riesa_top` with 29 checks passed. That database was not built by `make signoff` from a clean checkout, so it signs off no release.
 
-On top-route-18 the own checks pass (scan shift through all chains, SLVT share, floorplan and channels, flat timing in both modes at SS and FF) but the clock check, with 9 misses against 22 in release-7: every lane register lies within 44.4 ps of the tile registers that it meets, but the lane input clock gate groups span 24.6 to 26.8 ps against 25 ps, the skew over the top's registers is 73.7 ps against 44.4 ps, and one row-gap register arrives at 532.1 ps against the 530 ps insertion bar. Flat hold in shift at SS holds by only 1.21 ps, and top-route-17 missed flat hold on two such paths.
+On top-route-18 the own checks pass (scan shift through all chains, SLVT share, floorplan and channels, flat timing in both modes at SS and FF) but the clock check. Judged as it now is, with the early and late difference at a clock gate's output taken off that gate's group (run top-cts-4), the clock check has 2 misses against 22 in release-7: every lane register lies within 44.4 ps of the tile registers that it meets and every gate group within 9.8 ps, but the skew over the top's registers is 73.7 ps against 44.4 ps, and one row-gap register arrives at 532.1 ps against the 530 ps insertion bar. Both come from a few row-gap leaves that a BUFx2 delay cell drove behind their leaf buffer, which the tree stage now avoids. Flat hold in shift at SS holds by only 1.21 ps, and top-route-17 missed flat hold on two such paths.
 
 IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-7's netlists the top with its tiles reads 3.034% (VDD) and 3.147% (VSS) at 1.25 times the envelope against 3%, the tile 0.394% and 0.380%. About 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). On the sign-off's power the own maps pass at both levels (2.311% and 2.445% with the tiles). Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -44,7 +44,7 @@ The tops of release-4 to release-7 and of runs top-route-17 and top-route-18 sha
 ## Open items
 
 - A release: the guided route, the leaf move and the tree's wire figures have run only on release-7's placed top and tile (run top-route-18 through its ECO and sign-off), not in one `make signoff` from a clean checkout. The guided route peaks at about 36 GB in its last pass, so it needs the machine nearly alone.
-- The top's clock (own check, run top-route-18): the lane input clock gate groups span 24.6 to 26.8 ps at SS against 25 ps, the skew over the top's registers is 73.7 ps against 44.4 ps, and the latest row-gap statistics register arrives at 532.1 ps against 530 ps. One wire figure cannot follow both the structure's double-spaced nets and the tree builder's short, resistive ones (62.9 ohm a um), which leaves the row gap's taps up to 14 ps late once routed.
+- The top's clock (own check, run top-route-18 judged as in run top-cts-4): the skew over the top's registers is 73.7 ps against 44.4 ps, and the latest row-gap statistics register arrives at 532.1 ps against 530 ps. The late registers hang on BUFx2 delay cells that the balance put between a leaf buffer and up to 16 registers, which routing slowed by up to 26 ps. The balance now delays such a leaf in front of its leaf buffer (commit 9dfe7b8), which has not yet been routed outside a release. The kit's pin capacitance ranges put every early arrival about 4.5% ahead of its late one, 21 to 23 ps at the top's registers, which the skew over all the top's registers counts in full.
 - Flat hold margins: top-route-18 passes flat timing, but scan enable into the reset registers of the west band holds by only 1.21 ps in shift at SS, and in top-route-17 it missed by 2.58 ps, as did tile 0's scan input at FF by 6.14 ps (+5.0 ps with the tile's views, whose gap is the next item). The ECO pads hold only to 0 ps on the views.
 - The tile's clock: 238.4 to 267.1 ps of insertion at SS against the plan's own bound of 250 ps (release-7). The tile's views give one clock to output per pin, up to 15.87 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
 - IR at the traffic envelope: the top with its tiles misses 3% by 0.034% (VDD) and 0.147% (VSS) on release-7's netlists, and the top alone misses its 2.25% share (2.640% and 2.767%). The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
