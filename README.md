@@ -50,6 +50,7 @@ The tops of release-4 to release-7 and of runs top-route-17 and top-route-18 sha
 - IR at the traffic envelope: the top with its tiles misses 3% by 0.034% (VDD) and 0.147% (VSS) on release-7's netlists, and the top alone misses its 2.25% share (2.640% and 2.767%). The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
 - ECO routes: a detailed route of a routed database in a fresh session reworks the whole block. The tile's ECO in release-7 sized two drivers and its route then took five passes over the whole tile. At the top it can meet pins without access points (DRT-1231) on nets that the ECO did not touch, and the next session then routes again.
 - Mutant survivors at the top: `rtl/statistic_counter.sv:39` (bit 16 of a corrected-bits counter's upper carry stuck at 0) needs a count past 2^32 corrected bits, and `rtl/statistic_counter.sv:51` (bit 7 of a failed-frames counter's upper part stuck at 0) a count past 2^23, about 8 million frames. A test that preloads the counters was written and caught the second, but the sign-off refuses a bench that reaches inside the design, and the preload cannot build on the netlists of the gate-level runs, so it was not added. The bars allow for long counters (48 of 50 caught).
+- Mutant survivor in the tile: `rtl/syndrome_unit.sv:87` with `load` stuck at 1 keeps engine 1's message registers clocked after the engine stops (releases 7 and 8). While an engine is stopped its decision and syndrome registers are gated off, and a load sets every message from the channel bits alone, so by reading of the RTL no output can differ and the mutant changes only power. The sign-off's mutant run neither kills it nor proves it equivalent.
 - The four-state run reads the RTL through a copy in which the shift-table lookups call the package's function, because Icarus 13 misreads array parameters.
 
 ## Layout of the repository
