@@ -846,3 +846,23 @@ Each row is one run of the flow. Synthesis and scan rows are timed by OpenSTA on
      - n/a
      - 3,970
      - Top clock: gate groups and padded leaves
+   * - release-8
+     - tile
+     - whole sign-off (SIGNOFF PASS), the same figures as release-7
+     - 24.0
+     - 0
+     - 6.8 (FF)
+     - 0
+     - 0
+     - 7,486
+     - Release run 8
+   * - release-8
+     - top
+     - whole sign-off with early leaves delayed in front of their leaf buffers (SIGNOFF FAIL on `record` alone, setup above top-route-18's figure; SIGNOFF PASS with `--record`); own clock check 3 misses, flat timing passes
+     - 54.9
+     - 0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - 3,987
+     - Release run 8

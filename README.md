@@ -2,50 +2,53 @@
 
 Riesa-LDPC is the hard-decision inner LDPC decoder of an 800G optical module DSP. Eight identical tiles (`riesa_tile`) each decode one lane of a quasi-cyclic (576, 482) code by flooding Gallager-B with one bit per edge, one full iteration per cycle, in two iteration engines. The top level (`riesa_top`) holds the lane pipeline registers, per-lane statistics counters and a register port on its own clock. The target is ASAP7 at 1.125 GHz (0.888 ns) at SS, 0.63 V, 100 C, and no macros.
 
-![Top after detailed route, M2 to M5](runs/top_route_18_top_layout.png)
+![Top after detailed route, M2 to M5](runs/release_8_top_layout.png)
 
-The picture is the top of run top-route-18 (`flow/draw_top.py --outline` on its GDS), drawn below the M6 to M9 power straps: the eight tiles in two rows of four (inside them only the top's via arrays down to the tiles' M6 straps are drawn), the south band with the lane input registers, the north band with the lane output registers and the odd lanes' statistics, the row gap with the even lanes' statistics and the clock trunk, the channels, and the west band with the register port, reset control and scan pins. The tile crossings run on M7 and are not drawn.
+The picture is the top of run release-8 (`flow/draw_top.py --outline` on its GDS), drawn below the M6 to M9 power straps: the eight tiles in two rows of four (inside them only the top's via arrays down to the tiles' M6 straps are drawn), the south band with the lane input registers, the north band with the lane output registers and the odd lanes' statistics, the row gap with the even lanes' statistics and the clock trunk, the channels, and the west band with the register port, reset control and scan pins. The tile crossings run on M7 and are not drawn.
 
 ## Status
 
-The design is **not signed off**: no run of `make signoff` has yet given SIGNOFF PASS at both levels with every own check passing, and no release has been made.
+The design is **not signed off**. Run release-8, one `make -j2 signoff` from a clean clone at commit 9dfe7b8 (runs/release_8.rst), gives **SIGNOFF PASS** at both levels, but some of the project's own checks still miss.
 
-Run release-7 (a clean clone at commit d8af103, moved to 20a49d0 before its second phase; see runs/release_7.rst) gives **SIGNOFF PASS** at `riesa_tile`. The tile's own checks pass but the clock insertion at SS (267.1 ps against the plan's 250 ps) and the views' clock to output (15.87 ps against 5 ps).
+At `riesa_tile` the sign-off passes outright (28 checks). At `riesa_top` every check passes but `record`, whose only miss is the setup slack, +54.9 ps against the +32.0 ps that `runs/signoff.csv` held from the trial run top-route-18. Run again on the same database with `--record`, which writes the run's figures to `runs/signoff.csv`, the top gives **SIGNOFF PASS** with 29 checks passed, and the csv's rows of both levels now hold release-8's figures.
 
-Release-7's top failed `electrical` (155 crossing receivers over the slew limit, because the global router sent most south-tile outputs up a channel) and `clocks` (one leaf buffer left 58.9 um from its registers). The flow now guides every crossing over the other tile on M7, with the M7 tracks beside the supply straps blocked for the detailed router, moves such a leaf buffer to its registers, and balances the top's clock on the wire figures that extraction gives its double-spaced structure. Run top-route-18 took release-7's placed top and tile through the current tree, route, ECO and finish stages and `signoff run`: every check passed but `record`, which missed only on the cell area, 3.4% under the figure recorded from the previous trial (run top-route-17, without the new wire figures). Run again with `--record`, which writes the run's figures to `runs/signoff.csv` (its `riesa_top` rows now come from top-route-18, the `riesa_tile` rows from release-7), it gives **SIGNOFF PASS** at `riesa_top` with 29 checks passed. That database was not built by `make signoff` from a clean checkout, so it signs off no release.
+The own checks that pass on release-8: scan shift through every chain of both levels, SLVT share, placed utilization, channels and bands, the four-state reset run, flat timing in both modes at SS and FF (func setup +27.2 ps at SS, hold +21.5 ps at SS and +4.2 ps at FF, shift hold +3.8 ps at SS), and the failing case of every own check. The misses, each in `signoff/pending` with its cause:
 
-On top-route-18 the own checks pass (scan shift through all chains, SLVT share, floorplan and channels, flat timing in both modes at SS and FF) but the clock check. Judged as it now is, with the early and late difference at a clock gate's output taken off that gate's group (run top-cts-4), the clock check has 2 misses against 22 in release-7: every lane register lies within 44.4 ps of the tile registers that it meets and every gate group within 9.8 ps, but the skew over the top's registers is 73.7 ps against 44.4 ps, and one row-gap register arrives at 532.1 ps against the 530 ps insertion bar. Both come from a few row-gap leaves that a BUFx2 delay cell drove behind their leaf buffer, which the tree stage now avoids. Flat hold in shift at SS holds by only 1.21 ps, and top-route-17 missed flat hold on two such paths.
+- Top clock (3 items at SS): the skew over the top's registers is 62.9 ps against 44.4 ps, and the output registers of lanes 0 and 1 lie 46.5 and 45.7 ps from the tile registers behind their `out_*` pins. The insertion (516.3 ps against 530 ps), every gate group and every figure at FF pass. The kit's pin capacitance ranges put each early arrival 21 to 23 ps ahead of its late one at the top's registers, which leaves about 22 ps for the spread of late arrivals over all of them (run top-cts-4).
+- Tile clock insertion: 238.4 to 267.1 ps at SS against the plan's 250 ps.
+- Tile views: one clock to output per pin, up to 15.87 ps from the tile's own figure against 5 ps.
+- IR at the traffic envelope (below).
 
 IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-7's netlists the top with its tiles reads 3.034% (VDD) and 3.147% (VSS) at 1.25 times the envelope against 3%, the tile 0.394% and 0.380%. About 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). On the sign-off's power the own maps pass at both levels (2.311% and 2.445% with the tiles). Every miss stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, core | 1.125 GHz at SS with OCV | tile setup +24.0 ps (release-7), top +32.0 ps, flat +27.2 ps (top-route-18) | release-7, top-route-18 |
-| Hold | met at SS and FF | tile +6.8 ps at FF (release-7), top +5.8 ps at FF; flat +5.8 ps at FF and +21.5 ps at SS in func, +1.21 ps at SS and +5.8 ps at FF in shift (top-route-18) | release-7, top-route-18 |
+| Clock, core | 1.125 GHz at SS with OCV | tile setup +24.0 ps, top +54.9 ps, flat +27.2 ps | release-8 |
+| Hold | met at SS and FF | tile +6.8 ps at FF, top +4.2 ps at FF; flat +4.2 ps at FF and +21.5 ps at SS in func, +3.8 ps at SS and +4.2 ps at FF in shift | release-8 |
 | Throughput | 144 coded bits per cycle per tile | 144 (`FIGURE lane_coded_bits_per_cycle`) | bench `test=workload` |
 | Latency | at most 19 cycles | 18 cycles for every frame | every bench run |
-| Tile cells | about 27,000 | 45,087 placed (40,228 at synthesis) | release-7 |
-| Top cells | about 12,000 | 26,316 with tree, hold and repair cells (18,805 at synthesis) | top-route-18 |
-| Tile utilization | 54% | 55.39% placed (59.72% final density after tree, hold and repair cells) | release-7 |
-| Tile outline | at most 13,160 um2 | 114.48 um square, 13,106 um2 | release-7 |
-| Top outline | at most 136,200 um2 | 501.77 x 266.76 um, 133,852 um2 | release-7 |
-| SLVT share | at most 28% of cells | 12.3% in the tile, 9.2% in the top's own cells, 12.0% flat | release-7 |
-| Top channels | at most 12 um | 9.94 um in a row, 12.00 um between rows, bands at most 11.88 um | release-7 |
+| Tile cells | about 27,000 | 45,087 placed (40,228 at synthesis) | release-8 |
+| Top cells | about 12,000 | 26,246 with tree, hold and repair cells (18,805 at synthesis) | release-8 |
+| Tile utilization | 54% | 55.39% placed (59.72% final density after tree, hold and repair cells) | release-8 |
+| Tile outline | at most 13,160 um2 | 114.48 um square, 13,106 um2 | release-8 |
+| Top outline | at most 136,200 um2 | 501.77 x 266.76 um, 133,852 um2 | release-8 |
+| SLVT share | at most 28% of cells | 12.3% in the tile, 9.7% in the top's own cells, 12.1% flat | release-8 |
+| Top channels | at most 12 um | 9.94 um in a row, 12.00 um between rows, bands at most 11.88 um | release-8 |
 | Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | sign-off 0.274% at the workload power; own maps at 1.25 times 0.306% VDD and 0.343% VSS on the sign-off's power and 0.394% VDD and 0.380% VSS at the traffic envelope (release-7); 0.938% VDD (miss) at the envelope with the old grid | release-7, tile-grid-1 |
 | Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577%; own map on the sign-off's power 2.005% VDD and 2.102% VSS alone, with the tiles 2.311% and 2.445% at 1.25 times (release-7); at the traffic envelope, the top alone **2.640% VDD and 2.767% VSS** (miss) and with the tiles **3.034% VDD and 3.147% VSS** (miss) (release-7); 3.566% and 3.466% with the old tile grid | release-7, tile-grid-1 |
 | Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.86 mW per tile and 448.4 mW for the die at TT (release-7); gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4); envelope 69.88 mW per tile, 586.8 mW for the die (release-7) | release-7, traffic-4 |
-| Routing | no violation | tile 0 (release-7), top 0 with every crossing over its tile on M7 (top-route-18) | release-7, top-route-18 |
-| DRC and LVS | no class beyond a stock block's | both levels pass | release-7, top-route-18 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | release-7 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (release-7); top SIGNOFF PASS on the database of a trial run from release-7's placement, not a release (top-route-18) | release-7, top-route-18 |
+| Routing | no violation | tile 0, top 0 with every crossing over its tile on M7 | release-8 |
+| DRC and LVS | no class beyond a stock block's | both levels pass | release-8 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | release-8 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS with `--record` (without it, `record` alone fails on the improved setup slack) | release-8 |
 
-The tops of release-4 to release-7 and of runs top-route-17 and top-route-18 share a floorplan.
+The tops of release-4 to release-8 and of runs top-route-17 and top-route-18 share a floorplan.
 
 ## Open items
 
-- A release: the guided route, the leaf move and the tree's wire figures have run only on release-7's placed top and tile (run top-route-18 through its ECO and sign-off), not in one `make signoff` from a clean checkout. The guided route peaks at about 36 GB in its last pass, so it needs the machine nearly alone.
-- The top's clock (own check, run top-route-18 judged as in run top-cts-4): the skew over the top's registers is 73.7 ps against 44.4 ps, and the latest row-gap statistics register arrives at 532.1 ps against 530 ps. The late registers hang on BUFx2 delay cells that the balance put between a leaf buffer and up to 16 registers, which routing slowed by up to 26 ps. The balance now delays such a leaf in front of its leaf buffer (commit 9dfe7b8), which has not yet been routed outside a release. The kit's pin capacitance ranges put every early arrival about 4.5% ahead of its late one, 21 to 23 ps at the top's registers, which the skew over all the top's registers counts in full.
-- Flat hold margins: top-route-18 passes flat timing, but scan enable into the reset registers of the west band holds by only 1.21 ps in shift at SS, and in top-route-17 it missed by 2.58 ps, as did tile 0's scan input at FF by 6.14 ps (+5.0 ps with the tile's views, whose gap is the next item). The ECO pads hold only to 0 ps on the views.
+- Release 1.0: release-8 gives SIGNOFF PASS at both levels, but `signoff run --release` was not run and no release is marked, since own checks miss. The guided route peaks at about 36 GB in its last pass, so `make signoff` needs the machine nearly alone during the top's detailed route.
+- The top's clock (own check, release-8): the skew over the top's registers is 62.9 ps against 44.4 ps, and the output registers of lanes 0 and 1 lie 46.5 and 45.7 ps from their tile registers against 44.4 ps. Delaying early leaves in front of their leaf buffers (commit 9dfe7b8) took the latest register from 532.1 ps (run top-route-18) to 516.3 ps and the clock slew at TT from 49.8 to 35.8 ps. The kit's pin capacitance ranges put every early arrival about 4.5% ahead of its late one, 21 to 23 ps at the top's registers, which the skew over all the top's registers counts in full.
+- Flat hold margins: release-8 passes flat timing, with +3.8 ps in shift at SS (scan enable into the west band's reset registers, +1.21 ps in top-route-18) and +4.2 ps at FF. In top-route-17 two such paths missed, by 2.58 ps and by 6.14 ps at tile 0's scan input (+5.0 ps with the tile's views, whose gap is the next item). The ECO pads hold only to 0 ps on the views.
 - The tile's clock: 238.4 to 267.1 ps of insertion at SS against the plan's own bound of 250 ps (release-7). The tile's views give one clock to output per pin, up to 15.87 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
 - IR at the traffic envelope: the top with its tiles misses 3% by 0.034% (VDD) and 0.147% (VSS) on release-7's netlists, and the top alone misses its 2.25% share (2.640% and 2.767%). The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
 - ECO routes: a detailed route of a routed database in a fresh session reworks the whole block. The tile's ECO in release-7 sized two drivers and its route then took five passes over the whole tile. At the top it can meet pins without access points (DRT-1231) on nets that the ECO did not touch, and the next session then routes again.
