@@ -10,7 +10,7 @@ No input of the tile's stages changed since release-7, and the tile came out the
 
     SIGNOFF PASS riesa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-Setup is +24.0 ps at SS, hold +6.8 ps at FF, the cell area 7,485.6 um2, the wire 393,261 um, the power at the workload 52.86 mW and the sign-off's IR drop 0.274%. The tile's own checks give release-7's results: scan shift, SLVT share, floorplan and four-state pass, and two miss, the clock insertion (238.4 to 267.1 ps at SS against 250 ps) and the views' clock to output (15.87 ps above the tile's early figure at SS at `scan_out[7]` and 5.45 ps below its late one at `out_data[119]`, against 5 ps). The mutant run names one survivor in the tile, `rtl/syndrome_unit.sv:87`, which by reading of the RTL changes only power (README, open items).
+Run again with `--record`, it gives SIGNOFF PASS with 27 checks and `record` not applicable, and writes the tile's rows of `runs/signoff.csv`, which until then held release-6's figures. Setup is +24.0 ps at SS, hold +6.8 ps at FF, the cell area 7,485.6 um2, the wire 393,261 um, the power at the workload 52.86 mW and the sign-off's IR drop 0.274%. The tile's own checks give release-7's results: scan shift, SLVT share, floorplan and four-state pass, and two miss, the clock insertion (238.4 to 267.1 ps at SS against 250 ps) and the views' clock to output (15.87 ps above the tile's early figure at SS at `scan_out[7]` and 5.45 ps below its late one at `out_data[119]`, against 5 ps). The mutant run names one survivor in the tile, `rtl/syndrome_unit.sv:87`, which by reading of the RTL changes only power (README, open items).
 
 The top
 -------
@@ -32,7 +32,7 @@ The top's `signoff run` passes every check but `record`, whose only miss is the 
     FAIL  record       16 of 17 items passed, 0 s
             fail setup_slack_ns: 0.054872, recorded as 0.031954 (within 0.0178)
 
-Run again on the same database with `--record` (its own output folder), it gives SIGNOFF PASS, and `runs/signoff.csv` now holds this run's figures::
+Run again on the same database with `--record` (its own output folder), it gives SIGNOFF PASS, and the csv's top rows now hold this run's figures::
 
     SIGNOFF PASS riesa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 

@@ -1,18 +1,18 @@
 name,figure,value
 riesa_tile,bench_lane_coded_bits_per_cycle,144
 riesa_tile,bench_latency_cycles,18
-riesa_tile,cell_area_um2,7469.38
+riesa_tile,cell_area_um2,7485.56
 riesa_tile,core_area_um2,12615.8
 riesa_tile,die_area_um2,13105.7
 riesa_tile,excepted_endpoints,0
 riesa_tile,exceptions,2
-riesa_tile,hold_slack_ns,0.006599
+riesa_tile,hold_slack_ns,0.006781
 riesa_tile,period_ns,0.888
-riesa_tile,power_mw,52.6002
-riesa_tile,setup_slack_ns,0.031584
+riesa_tile,power_mw,52.86
+riesa_tile,setup_slack_ns,0.024038
 riesa_tile,synth_cells,40228
 riesa_tile,timed_endpoints,30138
-riesa_tile,wire_length_um,390512
+riesa_tile,wire_length_um,393261
 riesa_top,bench_lane_coded_bits_per_cycle,144
 riesa_top,bench_latency_cycles,18
 riesa_top,cell_area_um2,3987.5
