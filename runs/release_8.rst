@@ -97,6 +97,15 @@ The own checks on the release's databases:
    * - the failing case of every own check
      - pass
 
+The own IR maps at 1.25 times the sign-off's power pass at both levels: the tile 0.306% (VDD) and 0.343% (VSS) against 0.75%, the top with its tiles 2.311% and 2.444% against 3%. At 1.25 times the envelope of the four traffics' gate-level power (69.88 mW a tile, 25.28 mW for the top's own cells) the tile passes with 0.394% and 0.380%, and the top misses as in release-7, the only failing target of the make run besides the own clock and model checks::
+
+    riesa_top VDD with the blocks' own drop: worst 21.238 mV (3.034%) at (335.07, 252.57) um, g_lane[5].u_tile.FILLER_414_1336, against 3.0%
+    riesa_top VSS with the blocks' own drop: worst 22.025 mV (3.146%) at (305.15, 179.40) um, g_lane[5].u_tile.clkbuf_2_0_0_clk_regs, against 3.0%
+
+The maps are `release_8_envelope_tile_VDD.png`, `release_8_envelope_tile_VSS.png`, `release_8_envelope_top_VDD_tiles.png` and `release_8_envelope_top_VSS_tiles.png`.
+
+`make signoff` ran from 20:31 to 02:25, 5 h 54 min, and ended with status 2 on the expected misses (the top's `record`, the own clock and model checks and the envelope IR), every other target having run.
+
 Against top-route-18, delaying the early leaves in front of their leaf buffers took the latest register from 532.1 to 516.3 ps, the skew over the top's registers from 73.7 to 62.9 ps and the clock slew at TT from 49.8 to 35.8 ps. The lane output registers of the west column moved the other way, by about 2 ps over the bar.
 
 Not run at this record

@@ -19,7 +19,7 @@ The own checks that pass on release-8: scan shift through every chain of both le
 - Tile views: one clock to output per pin, up to 15.87 ps from the tile's own figure against 5 ps.
 - IR at the traffic envelope (below).
 
-IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-7's netlists the top with its tiles reads 3.034% (VDD) and 3.147% (VSS) at 1.25 times the envelope against 3%, the tile 0.394% and 0.380%. About 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). On the sign-off's power the own maps pass at both levels (2.311% and 2.445% with the tiles). Every miss stands in `signoff/pending` with its figure and cause.
+IR is judged on the envelope of the traffics' gate-level power, every instance at the most that it draws in any traffic, since no single traffic keeps both the message registers and the check trees at their most (review row C19). On release-8's netlists the top with its tiles reads 3.034% (VDD) and 3.146% (VSS) at 1.25 times the envelope against 3%, the tile 0.394% and 0.380% (maps `runs/release_8_envelope_*.png`). About 70% of the top's own drop lies in the M8 and M9 mesh between the bumps (run tile-grid-1). On the sign-off's power the own maps pass at both levels (2.311% and 2.444% with the tiles), and the sign-off's `ir` check passes at both levels.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -34,9 +34,9 @@ IR is judged on the envelope of the traffics' gate-level power, every instance a
 | Top outline | at most 136,200 um2 | 501.77 x 266.76 um, 133,852 um2 | release-8 |
 | SLVT share | at most 28% of cells | 12.3% in the tile, 9.7% in the top's own cells, 12.1% flat | release-8 |
 | Top channels | at most 12 um | 9.94 um in a row, 12.00 um between rows, bands at most 11.88 um | release-8 |
-| Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | sign-off 0.274% at the workload power; own maps at 1.25 times 0.306% VDD and 0.343% VSS on the sign-off's power and 0.394% VDD and 0.380% VSS at the traffic envelope (release-7); 0.938% VDD (miss) at the envelope with the old grid | release-7, tile-grid-1 |
-| Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577%; own map on the sign-off's power 2.005% VDD and 2.102% VSS alone, with the tiles 2.311% and 2.445% at 1.25 times (release-7); at the traffic envelope, the top alone **2.640% VDD and 2.767% VSS** (miss) and with the tiles **3.034% VDD and 3.147% VSS** (miss) (release-7); 3.566% and 3.466% with the old tile grid | release-7, tile-grid-1 |
-| Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.86 mW per tile and 448.4 mW for the die at TT (release-7); gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4); envelope 69.88 mW per tile, 586.8 mW for the die (release-7) | release-7, traffic-4 |
+| Static IR drop, tile | 0.6% at virus power (0.75% at 1.25 times) | sign-off 0.274% at the workload power; own maps at 1.25 times 0.306% VDD and 0.343% VSS on the sign-off's power and 0.394% VDD and 0.380% VSS at the traffic envelope; 0.938% VDD (miss) at the envelope with the old grid (tile-grid-1) | release-8, tile-grid-1 |
+| Static IR drop, top | 1.8% at virus power; 3% per rail with the tiles at 1.25 times | sign-off 1.577%; own maps at 1.25 times the sign-off's power, with the tiles, 2.311% VDD and 2.444% VSS; at the traffic envelope, the top alone **2.640% VDD and 2.767% VSS** (miss) and with the tiles **3.034% VDD and 3.146% VSS** (miss); 3.566% and 3.466% with the old tile grid (tile-grid-1) | release-8, tile-grid-1 |
+| Virus power | 15 to 20 mW per tile (estimate) | sign-off 52.86 mW per tile and 446.1 mW for the die at TT; gate level 61.45 mW per tile, 519.1 mW for the die (traffic-4); envelope 69.88 mW per tile, 584.3 mW for the die | release-8, traffic-4 |
 | Routing | no violation | tile 0, top 0 with every crossing over its tile on M7 | release-8 |
 | DRC and LVS | no class beyond a stock block's | both levels pass | release-8 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | release-8 |
@@ -50,7 +50,7 @@ The tops of release-4 to release-8 and of runs top-route-17 and top-route-18 sha
 - The top's clock (own check, release-8): the skew over the top's registers is 62.9 ps against 44.4 ps, and the output registers of lanes 0 and 1 lie 46.5 and 45.7 ps from their tile registers against 44.4 ps. Delaying early leaves in front of their leaf buffers (commit 9dfe7b8) took the latest register from 532.1 ps (run top-route-18) to 516.3 ps and the clock slew at TT from 49.8 to 35.8 ps. The kit's pin capacitance ranges put every early arrival about 4.5% ahead of its late one, 21 to 23 ps at the top's registers, which the skew over all the top's registers counts in full.
 - Flat hold margins: release-8 passes flat timing, with +3.8 ps in shift at SS (scan enable into the west band's reset registers, +1.21 ps in top-route-18) and +4.2 ps at FF. In top-route-17 two such paths missed, by 2.58 ps and by 6.14 ps at tile 0's scan input (+5.0 ps with the tile's views, whose gap is the next item). The ECO pads hold only to 0 ps on the views.
 - The tile's clock: 238.4 to 267.1 ps of insertion at SS against the plan's own bound of 250 ps (release-7). The tile's views give one clock to output per pin, up to 15.87 ps from the tile's own figure (`make check-model-tile`), which the top's hold repair covers with an early derate on the tiles.
-- IR at the traffic envelope: the top with its tiles misses 3% by 0.034% (VDD) and 0.147% (VSS) on release-7's netlists, and the top alone misses its 2.25% share (2.640% and 2.767%). The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
+- IR at the traffic envelope: the top with its tiles misses 3% by 0.034% (VDD) and 0.146% (VSS) on release-8's netlists, and the top alone misses its 2.25% share (2.640% and 2.767%). The top's own part lies mostly in the M8 and M9 mesh, already at its widest straps, and the analyzer draws each tile's current at the middle of its M6 pins, which lengthens the path through the mesh.
 - ECO routes: a detailed route of a routed database in a fresh session reworks the whole block. The tile's ECO in release-7 sized two drivers and its route then took five passes over the whole tile. At the top it can meet pins without access points (DRT-1231) on nets that the ECO did not touch, and the next session then routes again.
 - Mutant survivors at the top: `rtl/statistic_counter.sv:39` (bit 16 of a corrected-bits counter's upper carry stuck at 0) needs a count past 2^32 corrected bits, and `rtl/statistic_counter.sv:51` (bit 7 of a failed-frames counter's upper part stuck at 0) a count past 2^23, about 8 million frames. A test that preloads the counters was written and caught the second, but the sign-off refuses a bench that reaches inside the design, and the preload cannot build on the netlists of the gate-level runs, so it was not added. The bars allow for long counters (48 of 50 caught).
 - Mutant survivor in the tile: `rtl/syndrome_unit.sv:87` with `load` stuck at 1 keeps engine 1's message registers clocked after the engine stops (releases 7 and 8). While an engine is stopped its decision and syndrome registers are gated off, and a load sets every message from the channel bits alone, so by reading of the RTL no output can differ and the mutant changes only power. The sign-off's mutant run neither kills it nor proves it equivalent.
