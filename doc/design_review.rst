@@ -166,7 +166,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - The top's clock structure meets its bars at placement and misses them once routed. In run release-4 the tile pins arrived over 43 ps at SS against 3 ps at placement, and the lane registers lay up to 87.1 ps from their tile's registers against 44.4 ps. Each tile pin hung on 65 um of M3 from its branch buffer, since a net that clocks a pin directly takes the signal layers, and saw 83 to 140 ps of slew, which the tile's view does not model. Two trunk nets of 130 um in the row gap differed by 20 ps a stage once routed.
      - serious
      - A BUFx12f beside each tile pin, the same buffer count on every tile branch, trunk buffers at most 90 um apart, and the structure's nets at double spacing on the clock layers (double width breaks the kit's rectangle-only rule). At placement the tile pins arrive at 275.0 to 277.6 ps at SS (run top-cts-2). Routed in release-5 they arrive at 254.0 to 257.1 ps, the port registers lie within 20.3 ps of the mean and flat hold at FF is +6.6 ps. The lane registers still lie up to 63.4 ps from all of their tile's registers, whose own tree spans 46 ps. The tree stage balanced on M5 wire at the usual spacing, and the double-spaced structure extracts at about 21 ohm and 0.107 fF a um (`make clock-wire-rc`), so the long band taps came out early once routed. The stage now balances on the extracted figures, and routed (run top-route-18) every lane register lies within 44.4 ps of its tile registers, and moves a leaf buffer that the tree builder left away from its registers (58.9 um and 84.4 ps of clock slew in release-7, sign-off `clocks` passes in run top-route-17).
-     - runs top-route-12, top-cts-2, release-5, top-cts-3 and top-route-17 (`check-clock-top`, flat timing, sign-off `clocks`)
+     - runs top-route-12, top-cts-2, release-5, top-cts-3, top-route-17, top-route-18, top-cts-4 and release-8 (`check-clock-top`, flat timing, sign-off `clocks`); in release-8 sign-off `clocks` and flat timing pass and `check-clock-top` still misses on 3 items (README, open items)
    * - C17
      - Scan enable reaches 86 to 107 scan pins a net, strung along the bands on M2. In run release-4, 75 of those pins saw 320 to 368 ps of slew with 35 ps at their BUFx24 drivers, the wire's resistance against 90 fF of pins, which placement estimated within the limit. The ECO's repair did not see it, since it has no wire estimate on the extracted database.
      - moderate
