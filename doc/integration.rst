@@ -238,7 +238,7 @@ Resets
      - 8 `clk` cycles
      - word 0 may enter 8 `clk` cycles after `rst_n` rises
    * - `reg_rst_n`
-     - 4 `reg_clk` cycles
+     - 4 `reg_clk` cycles and 12 `clk` cycles, whichever is longer
      - a request may rise 4 `reg_clk` edges after `reg_rst_n` rises
 
 Inside the block the synchronized core reset passes a root register and one register per lane to each tile, and the tile registers it once more. The lengths above cover that pipeline. A reset of either domain alone leaves the other running, as the interface note gives.

@@ -9,6 +9,7 @@ Conventions
 * Cycle n is the `clk` period that follows rising edge n. A signal "in cycle n" is the value sampled at edge n + 1.
 * Bit i of a word is `data[i]`. Coded bit j of a frame (0 to 575) is bit j mod 144 of input word j div 144. Information bit j (0 to 479) is bit j mod 120 of output word j div 120.
 * Every output of both levels comes straight from a register.
+* An asynchronous reset that changes between edges n and n + 1 changes in cycle n, and `reg_clk` cycles are numbered like `clk` cycles. A window counted from a reset moves one cycle later when its first synchronizer stage resolves late.
 
 Top-level ports
 ---------------
@@ -167,9 +168,9 @@ Latency is the index of the cycle in which word 3 is on `lane_out_data` minus th
 Register port
 -------------
 
-The register port is a four-phase handshake on `reg_clk`. The host raises `reg_req` with `reg_write`, `reg_addr` and, for a write, `reg_wdata`, and holds all four stable until `reg_ack` is 1. For a read, `reg_rdata` is valid while `reg_ack` is 1. The host then lowers `reg_req`, and the port lowers `reg_ack`. The host must not raise `reg_req` again before it has seen `reg_ack` at 0. `reg_rdata` is 0 while `reg_ack` is 0 and after a write.
+The register port is a four-phase handshake on `reg_clk`. The host raises `reg_req` with `reg_write`, `reg_addr` and, for a write, `reg_wdata`, and holds all four stable until `reg_ack` is 1. `reg_write`, `reg_addr` and `reg_wdata` are free while `reg_req` is 0, also after a request dropped in a reset. For a read, `reg_rdata` is valid while `reg_ack` is 1. The host then lowers `reg_req`, and the port lowers `reg_ack` at the first `reg_clk` edge at which `reg_req` is 0. The host must not raise `reg_req` again before it has seen `reg_ack` at 0. `reg_rdata` is 0 while `reg_ack` is 0 and after a write.
 
-Every access crosses into `clk` and back through synchronizers. With both clocks running and neither reset asserted, `reg_ack` is given within 16 `reg_clk` cycles of `reg_req` rising. An access is accepted when the `clk` side performs it. The port performs one access at a time, so two accesses never meet on one register, and their order is the host's.
+Every access crosses into `clk` and back through synchronizers. With both clocks running and `clk` at least twice as fast as `reg_clk`, `reg_ack` is 1 at most 16 `reg_clk` cycles after `reg_req`, counted from the first cycle with `reg_req` at 1 to the first with `reg_ack` at 1. Where a reset or a stopped clock holds the access, the count starts at the eighth `clk` cycle after `rst_n` rises, at the fourth `reg_clk` edge after `reg_rst_n` rises, or when the clock runs again. An access is accepted when the `clk` side performs it. The port performs one access at a time, so two accesses never meet on one register, and their order is the host's.
 
 Register map
 ------------
@@ -253,7 +254,7 @@ Each lane has three 48-bit counters that saturate at 2^48 - 1. For every decoded
 
 A frame is in its lane's counters no later than 16 `clk` cycles after its word 3 is on `lane_out_data`.
 
-The counters are read through snapshots. A write of 1 to `CONTROL` bit 0 copies every counter into its snapshot register and clears every counter, in the same `clk` cycle. A counter update in that cycle goes to the new count, so no frame is lost or counted twice across snapshots. In the same cycle `RESET_SEEN` is copied into `SNAP_RESET_SEEN` and then cleared. A core reset clears the counters and the snapshots and sets both status bits. The host should take a snapshot, read the counters, and read `STATUS` last. When `SNAP_RESET_SEEN` is 1 the counts start at a core reset and not at the previous snapshot, and when the status read shows `SNAP_RESET_SEEN` at 1 after counters were read as nonzero, a reset fell during the reads.
+The counters are read through snapshots. A write of 1 to `CONTROL` bit 0 copies every counter into its snapshot register and clears every counter, in the same `clk` cycle. A counter update in that cycle goes to the new count, so no frame is lost or counted twice across snapshots. In the same cycle `RESET_SEEN` is copied into `SNAP_RESET_SEEN` and then cleared. A core reset clears the counters and the snapshots and sets both status bits. The host should take a snapshot, read the counters, and read `STATUS` last. When `SNAP_RESET_SEEN` is 1 the counts start at a core reset and not at the previous snapshot. When that `STATUS` read shows `RESET_SEEN` at 1, a core reset fell after the snapshot, and counters read after it read 0. A `reg_rst_n` during a snapshot write can lose the counts since the previous snapshot, because the write may be performed twice or not at all.
 
 Resets
 ------
@@ -272,7 +273,7 @@ Resets
      - tile control and frames in flight, lane valid pipelines, counters, snapshots, the `clk` side of the register port except its acknowledge level; sets `RESET_SEEN` and `SNAP_RESET_SEEN`
      - the `reg_clk` side and `SCRATCH`
    * - `reg_rst_n`
-     - 4 `reg_clk` cycles
+     - 4 `reg_clk` cycles and 12 `clk` cycles, whichever is longer
      - the `reg_clk` side of the register port (`reg_ack` and `reg_rdata` at 0)
      - all decoding, counters and registers
 
@@ -298,7 +299,7 @@ Core reset alone (`rst_n`):
 Register port reset alone (`reg_rst_n`):
 
 * Decoding and counting go on unchanged.
-* `reg_ack` and `reg_rdata` are 0 from the fourth `reg_clk` edge after `reg_rst_n` falls until the reset ends. `reg_req` is ignored until the fourth `reg_clk` edge after `reg_rst_n` rises, and a request raised in the first cycle after that is taken.
+* `reg_ack` and `reg_rdata` are 0 from the fourth `reg_clk` edge after `reg_rst_n` falls until the reset ends. `reg_req` is taken from the third `reg_clk` edge after `reg_rst_n` rises (the fourth when the synchronizer resolves late), so a request raised in the first cycle after the fourth edge is taken.
 * A request open when `reg_rst_n` falls loses its acknowledge. If the host still holds `reg_req` when the reset ends, the request is taken again as a new access, so the access is performed once or twice in total and acknowledged once. A host that drops `reg_req` during the reset leaves an access that was performed either once or not at all.
 
 Both resets together from any state give the reset state of both domains when both have ended.
@@ -351,6 +352,8 @@ The tile is placed eight times at the top. Its ports are registered at its edge.
      - in, in, out
      - west
      - scan shift enable and the tile's eight chains
+
+With `rst` high in cycles F to R, words on `in_*` in cycles F + 1 to R + 1 are never taken, and every frame whose word 0 is in cycle R + 2 or later is decoded. Frames whose words or output overlap cycles F to R + 1 may be lost, an output frame can be cut short only where its words reach cycle F + 2, and `out_valid` and `stat_valid` are 0 from cycle F + 2 to R + 2.
 
 Port timing
 -----------

@@ -229,7 +229,9 @@ The `clk` side performs the access seven cycles after it captures the fields. Th
 Resets
 ------
 
-`rst_n` and `reg_rst_n` are asynchronous and each is synchronized in its own domain by `sync_2ff`. Every register uses a synchronous reset, because the ASAP7 scan registers have no reset pin, and only control registers are reset. The synchronized core reset passes through a root register and one register per lane to the tile's `rst` pin, which the tile registers once more. The minimum lengths (8 `clk` cycles for `rst_n`, 4 `reg_clk` cycles for `reg_rst_n`), what each reset does alone and the outcome of each reset meeting an open access are given in the interface note. An access is accepted when the `clk` side performs it, which it never does in reset, and the `STATUS` bits tell the host that a core reset fell between two snapshots.
+`rst_n` and `reg_rst_n` are asynchronous and each is synchronized in its own domain by `sync_2ff`. Every register uses a synchronous reset, because the ASAP7 scan registers have no reset pin, and only control registers are reset. The synchronized core reset passes through a root register and one register per lane to the tile's `rst` pin, which the tile registers once more. The minimum lengths (8 `clk` cycles for `rst_n`, and for `reg_rst_n` 4 `reg_clk` cycles and 12 `clk` cycles, whichever is longer), what each reset does alone and the outcome of each reset meeting an open access are given in the interface note. An access is accepted when the `clk` side performs it, which it never does in reset, and the `STATUS` bits tell the host that a core reset fell between two snapshots.
+
+The `clk` side runs a captured access through its seven stages whatever the request does afterwards, so `reg_rst_n` must keep the request low for about eight `clk` cycles (seven stages and a synchronizer edge) before a new request arrives, and a reset of 12 `clk` cycles leaves at least nine after a synchronizer that resolves late has taken up to one `reg_clk` cycle, at most a quarter of the reset, off that time.
 
 Scan and clock gating
 ---------------------
@@ -435,7 +437,7 @@ Every port delay counts from the mean clock arrival at the registers that the po
 Size and engine count
 ---------------------
 
-ENGINES is 2, the planned count, with an iteration limit of 6 and a latency of 18 cycles. The cell count by unit at the first synthesis is recorded in the run table, and the choice is revisited only if two engines come out far from 27,000 cells per tile.
+ENGINES is 2, the planned count, with an iteration limit of 6 and a latency of 18 cycles. ENGINES = 3 is an option of the tile alone. Its iteration limit is then 10 and its latency 20 cycles at its pins. The top is built with ENGINES = 2, which `CONFIG` reports. The cell count by unit at the first synthesis is recorded in the run table, and the choice is revisited only if two engines come out far from 27,000 cells per tile.
 
 Verification
 ------------
