@@ -83,6 +83,6 @@ make views              # both levels to GDS and the hand-off set in build/views
 make -j2 signoff        # both levels, the whole signoff run at each, the own checks
 ```
 
-`make ci` runs the model tests and the shift-search check, `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top's mutants as a run of their own, started first), the tile flow through global placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal placement or an unconnected supply), the floorplan and scan check with its deliberately bad input, and `signoff run --early` on both levels. `.ci/run` in a clean clone with an empty HOME passed in 586 s at commit 8d4b8c8 on an otherwise idle machine, and in 629 s at commit 50ad6de beside a tile route of 6 threads.
+`make ci` runs the model tests and the shift-search check, `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top's mutants as a run of their own, started first), the tile flow through global placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal placement or an unconnected supply), the floorplan and scan check with its deliberately bad input, and `signoff run --early` on both levels. `.ci/run` in a clean clone with an empty HOME passed in 608 s at commit e357a63 on an otherwise idle machine, and in 629 s at commit 50ad6de beside a tile route of 6 threads.
 
 `make signoff` took 5 h 54 min in run release-8 (at 9dfe7b8, with nothing else running during the top's detailed route) and 6 h 37 min in run release-7 (with guided trial routes beside it). It rebuilds both levels from a clean checkout to GDS, the ECO stages included, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the own checks: scan shift through every chain, SLVT share, placed utilization and channels, clock skew and insertion, the tile views against the tile, the Icarus four-state reset run, the IR maps of both rails at both levels on the sign-off's power and on the envelope of four traffics' gate-level power, and flat timing, each also on its deliberately bad input. `make traffic-power traffic-ir` compares the virus with other traffic by instance power and IR. Stages are redone when the content of their inputs changes. `THREADS` (default 4) pins the thread count of placement and global route; the later tile stages (6 threads) and the top (12, and 8 for its two detailed routes) pin their own counts in their make rules. `build/` may be a link to a cache folder.
